@@ -22,20 +22,26 @@ GLOBAL_INPUTS    = $(FLOORPLAN_DB) flow/setup.tcl flow/global_place.tcl flow/sca
                    constraints/func.sdc
 PLACE_INPUTS     = $(GLOBAL_DB) flow/setup.tcl flow/place.tcl flow/settings.mk constraints/func.sdc
 
-# Settings that a stage reads and that may be given on make's command line
+# Settings that a stage reads, whether from flow/settings.mk, flow/backend.mk or make's command line
 synth_VARS        := INJ_DEPTH VT_FLAVOURS DESIGN_JSON
 floorplan_VARS    := STDCELL_AREA_UM2
 global_place_VARS := PLACE_DENSITY
 place_VARS        := PLACE_DENSITY
-cts_VARS          := BALANCE_PASSES SETUP_REPAIR_TNS_PCT HOLD_MARGIN_PS SKIP_REPAIR_TIMING
-groute_VARS       := SETUP_REPAIR_TNS_PCT HOLD_MARGIN_PS SKIP_REPAIR_TIMING ROUTING_ADJUSTMENT
-route_VARS        := DETAILED_ROUTE_ITERATIONS
+REPAIR_VARS       := SETUP_REPAIR_TNS_PCT SETUP_REPAIR_PASSES SETUP_REPAIR_ROUNDS HOLD_MARGIN_PS SKIP_REPAIR_TIMING
+cts_VARS          := CLOCK_VT CLOCK_BUFFER CLOCK_GATE BALANCE_BUFFER BALANCE_PASSES CLOCK_WIRE_LAYER \
+                     MIN_CLOCK_LAYER GATE_TAP_REACH_UM GATE_DIRECT_SPAN_UM GATE_CLUSTER_SPAN_UM \
+                     BALANCE_TOLERANCE_PS $(REPAIR_VARS)
+groute_VARS       := MIN_CLOCK_LAYER ROUTING_ADJUSTMENT $(REPAIR_VARS)
+route_VARS        := MIN_CLOCK_LAYER ROUTING_ADJUSTMENT DETAILED_ROUTE_ITERATIONS
+eco_VARS          := MIN_CLOCK_LAYER ROUTING_ADJUSTMENT DETAILED_ROUTE_ITERATIONS $(REPAIR_VARS)
+final_VARS        := FILL_CELLS GDS_ALLOW_EMPTY STDCELL_GDS KLAYOUT_TECH
 
-# A stage runs when the hash of its inputs' names and contents, and of its own settings made on
-# the command line, differs from the one stored beside its output after its last good run.
+# A stage runs when the hash of its settings and of its inputs' names and contents differs from
+# the one stored beside its output after its last good run. Names count from the build folder, so
+# a stage's result moves between build folders.
 define stage
 	@mkdir -p $(dir $(3))
-	@hash=$$( (echo '$(filter $(addsuffix =%,$($(1)_VARS)),$(MAKEOVERRIDES))'; for file in $(2); do echo $$file; cat $$file || echo missing; done) | sha256sum | cut -d' ' -f1); \
+	@hash=$$( (echo '$(foreach var,$($(1)_VARS),$(var)=$($(var)))'; for file in $(2); do echo $${file#$(BUILD)/}; cat $$file || echo missing; done) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(3).sha 2>/dev/null)" ]; then \
 	  echo "$(1): up to date"; \
 	else \
@@ -126,15 +132,20 @@ signoff: final views
 	@status=0; \
 	$(SIGNOFF) run -j $(THREADS) signoff/$(DESIGN).toml --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory checks SCAN_DB=$(FINAL_DB) XRESET_NETLIST=$(FINAL_DB) FIGURES_DB=$(FINAL_DB) \
-	  || status=1; \
-	ODB=$(FINAL_DB) SETTINGS=flow/settings.mk $(CHECK_FLOORPLAN) || status=1; \
+	  SCAN_CHAIN_LIST=$(BUILD)/cts/scan_chains.txt || status=1; \
+	ODB=$(FINAL_DB) SETTINGS=flow/settings.mk $(subst place/scan_chains,cts/scan_chains,$(CHECK_FLOORPLAN)) || status=1; \
 	exit $$status
 
-# Placed timing of each mode at SS and FF
-mode_reports: place
-	SDC=constraints/func.sdc MODE=func $(OPENROAD) -no_init -exit flow/mode_report.tcl > $(BUILD)/place/mode_func.log 2>&1
-	SDC=constraints/shift.sdc MODE=shift $(OPENROAD) -no_init -exit flow/mode_report.tcl > $(BUILD)/place/mode_shift.log 2>&1
-	@cat $(BUILD)/place/reports/func_summary.rpt $(BUILD)/place/reports/shift_summary.rpt
+# Timing of each mode at SS and FF on one stage's database, built or not: make mode_reports STAGE=cts
+STAGE ?= place
+mode_reports:
+	@test -f $(BUILD)/$(STAGE)/$(DESIGN).odb || test -f $(BUILD)/$(STAGE)/$(DESIGN)_gpl.odb || \
+	  { echo "mode_reports: no database of stage $(STAGE)"; exit 1; }
+	STAGE=$(STAGE) SDC=constraints/func.sdc MODE=func $(OPENROAD) -no_init -exit flow/mode_report.tcl \
+	  > $(BUILD)/$(STAGE)/mode_func.log 2>&1 & func=$$!; \
+	STAGE=$(STAGE) SDC=constraints/shift.sdc MODE=shift $(OPENROAD) -no_init -exit flow/mode_report.tcl \
+	  > $(BUILD)/$(STAGE)/mode_shift.log 2>&1 || exit 1; wait $$func || exit 1
+	@cat $(BUILD)/$(STAGE)/reports/func_summary.rpt $(BUILD)/$(STAGE)/reports/shift_summary.rpt
 
 # Layout picture of the placed design for the run records
 picture: place

@@ -5,7 +5,8 @@ Ring stop design review
 The ring stop plan was reviewed before any RTL by readers who had only the requirements and the
 plan, and who worked concrete cases through it: credit and buffer states, grant timing, area
 and nets per band, and clock loads. A second reading of the plan added five cases on flow control
-and configuration (DR-15 to DR-19), and DR-20 came up while the flow control models were written.
+and configuration (DR-15 to DR-19), DR-20 came up while the flow control models were written,
+and DR-21 at the first global route.
 Every finding below is fixed in ``spec.rst`` and ``interface.rst``. The last column names the
 testbench run by its arguments in ``design.json``, the model configuration (``make model``, or
 ``make model-old-rules`` for the first plan's rules, which must fail) or the flow run that must
@@ -189,3 +190,14 @@ show it closed.
      - ``+test=starvation +seed=5 +then_seed=11 +then_stop=0`` (two passes) (data stream against
        an injected data packet, wait bounded), ``+test=hold +seed=13 +stop=8`` (data VC trials).
        Not model-checked.
+   * - DR-21
+     - The channels in front of the macros' pin edges were kept out whole, and the lane state
+       stood in bands 1 to 3 of the switch column. Placement packed the column to 90 to 110% in
+       8 um squares while the channels held nothing, and global route overflowed on 1,954 edges
+       there, 1,850 of them on M2, M4 and M6 (run p8).
+     - serious
+     - Only a 3 um pin strip of each channel is kept out. Each lane's state stands in the channel
+       in front of its own macro column, the M5 straps go back to 10.752 um per net, and the scan
+       chains are restitched by clock branch, which takes most hold buffers off the column.
+     - global route run p9 (overflow and horizontal demand per band over the column), placed
+       timing of the head advance

@@ -413,10 +413,10 @@ input register, macro, bypass registers and switch slice share a band.
 
          north: core pins, clk, rst_n, scan, straps (centred over the switch column)
     +----+-----+----+-----+----+---------------------+----+------+----+------+----+
-    | cw | CW0 | ch | CW1 | ch |    switch slice 4   | ch | CCW1 | ch | CCW0 |ccw |  band 4
-    | in |  MY |    |  MY |    | cw state | ccw state|    |  R0  |    |  R0  | in |  band 3
-    |regs|     |    |     |    | cw | allocator | ccw|    |      |    |      |regs|  band 2
-    |    |     |    |     |    | cw state | ccw state|    |      |    |      |    |  band 1
+    | cw | CW0 |cw0 | CW1 |cw1 |    switch slice 4   |ccw1| CCW1 |ccw0| CCW0 |ccw |  band 4
+    | in |  MY |lane|  MY |lane|    switch slice 3   |lane|  R0  |lane|  R0  | in |  band 3
+    |regs|     |sta-|     |sta-| byp | allocator |byp|sta-|      |sta-|      |regs|  band 2
+    |    |     |te  |     |te  |    switch slice 1   |te  |      |te  |      |    |  band 1
     |    |     |    |     |    |    switch slice 0   |    |      |    |      |    |  band 0
     +----+-----+----+-----+----+---------------------+----+------+----+------+----+
          south: LLC pins
@@ -425,17 +425,23 @@ Clockwise macros are mirrored (MY) so their pins face east, toward the switch, a
 counterclockwise macros stay in R0 with their pins facing west. A channel of 9 um lies in front of
 every pin edge. Across the 153.8 um of the core that gives two register strips of 4.3 um, four
 columns of 8.36 um and four channels of 9 um, with the columns on the 0.432 um grid, which leaves
-74.7 um for the switch column.
+74.3 um for the switch column.
+
+Only the first 3 um of a channel, the pin strip, is kept free of cells, so that the macro's wires
+leave its pins on M4 and change layer there. The other 6 um take cells. Each lane's state (the
+per-entry links and tails, the free map and the write entry) stands in the channel in front of its
+own macro column, centred on band 2 and about 160 um tall at 60% density, beside the write-address
+pins that it drives. Only the 20 bits of the link lookup leave it each cycle for the head registers
+in band 2.
 
 The switch column holds the switch slices, output registers, bypass registers, injection queues,
 the credit tracker and the configuration unit in every band. Band 2 also holds the allocator, the
 head registers of every VC and the header copies, by the plan's estimate about 1,600 um2 of cells
-in 2,890 um2 (55%). Each lane's links and free map sit in bands 1 to 3 on its own side of the
-column. With that, the column was estimated to carry about 8,460 um2 of cells in 14,440 um2 (59%),
-with bands 1 to 3 near 70%. The two inner channels beside the column therefore take cells under a
-partial placement blockage. Placement came out denser than that estimate. In run p3 bands 1 to 3
-of the switch column reach 80 to 90%, while the zones beside the macro columns hold about 10%,
-which is a routing risk to be judged at global routing.
+in 2,890 um2 (55%). Until run p8 the whole channels were kept out and the lane state stood in bands
+1 to 3 of the switch column. Placement then packed the column to 90 to 110% in 8 um squares while
+the channels held nothing, and global route overflowed on 1,954 edges there, nearly all on the
+horizontal layers (``runs/p8_clock_tree.rst``). With the lane state in the channels, about
+2,100 um2 of flops leave the column.
 
 Routing over the macros
 -----------------------
@@ -463,18 +469,20 @@ Power grid
 ----------
 
 Signals use M1 to M7, and M8 and M9 carry only the grid. Each row's M1 rail is doubled by an M2
-followpin, and thin M5 straps (0.12 um) cross the rails every 5.376 um per net with a via stack at
-every crossing. The straps step up to a mesh of 1.6 um straps on M8 and M9, every 5.44 um per net,
-and the M9 straps are the VDD and VSS pins. Over each macro, M5 straps of 0.408 um every 2.88 um
-join its M4 supply stripes to the mesh. Tap cells follow the platform's spacing.
+followpin, and thin M5 straps (0.12 um) cross the rails every 10.752 um per net, VDD and VSS
+alternating every 5.376 um, with a via stack at every crossing. The straps step up to a mesh of
+1.6 um straps on M8 and M9, every 5.44 um per net, and the M9 straps are the VDD and VSS pins. Over
+each macro, M5 straps of 0.408 um every 2.88 um join its M4 supply stripes to the mesh. Tap cells
+follow the platform's spacing.
 
-Three places get more than the regular pattern. The strips between the core edge and the outer
-macro halos hold the input registers and their clock gates at about 8 uA/um2, so each strip has
-four straps of its own, 0.816 um apart. The agent input buffers sit in the bottom and top rows,
-so the M8 straps are centred in the core height and the M5 straps of both nets meet one within
-4 um of either edge. Between two macros of a column the M5 straps are short pieces, and at an M8
-pitch of 5.44 um every piece meets an M8 strap of its net. At 10.8 um half of the pieces met none,
-and their rails were fed from the channels beside the column.
+Three kinds of place get more than the regular pattern. The strips between the core edge and the
+outer macro halos hold the input registers and their clock gates at about 8 uA/um2, so each strip
+has four straps of its own, 0.816 um apart. The rows of an outer channel, between a pin strip and
+the next column's halo, reach no regular strap of one of the nets, so each outer channel takes the
+same four straps. The agent input buffers sit in the bottom and top rows, so the M8 straps are
+centred in the core height and the M5 straps of both nets meet one within 4 um of either edge.
+Between two macros of a column the M5 straps are short pieces, and at an M8 pitch of 5.44 um every
+piece meets an M8 strap of its net.
 
 The pitches follow from the 21 mV per rail of `IR drop`_, worked at the densest cells. Under the
 workload the placed cells draw 32.7 mW at TT and the macros 30 mW. We plan for 40 mW of cells
@@ -489,41 +497,48 @@ square of the M8 pitch.
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - drop at 6 uA/um2, straps and mesh every 10.8 um (mV)
-     - this grid (mV)
+   * - level, drop at 6 uA/um2 (mV)
+     - straps and mesh every 10.8 um
+     - grid of run p8 (M5 every 5.376 um)
+     - this grid (M5 every 10.752 um)
    * - rail between M5 straps
      - 1.32
      - 0.33
+     - 1.32
    * - stack from M2 to M5 (20 ohm), current of one rail span
      - 0.71
      - 0.35
+     - 0.71
    * - M5 strap between M8 straps
      - 3.65
      - 0.46
-   * - stack from M5 to M8 (20 cuts a layer, now 6)
+     - 0.92
+   * - stack from M5 to M8 (20 cuts a layer, then 6)
      - 0.99
      - 0.82
+     - 1.64
    * - M8 strap between M9 pins
      - 0.20
+     - 0.03
      - 0.03
    * - sum
      - 6.9
      - 2.0
+     - 4.6
 
 The rest of the 21 mV covers what the sum leaves out: cells above 6 uA/um2, such as the edge
 strips and the agent input buffers, rails fed from one side, and a supply from bumps rather than
-along the whole M9 pins. The drop was measured on the placed database with OpenROAD's PSM, the
-workload's activity and the kit's resistances, since signoff's ir check needs a routed database
-(``runs/ir_grid.rst``). Each macro is taken at 1.5 mW. With the macros' own Liberty power on top
-(about 5.4 mW each under the workload) the worst point moves to a macro's pins, at 0.51% on VDD.
+along the whole M9 pins. The grid of run p8 was measured on its placed database with OpenROAD's
+PSM, the workload's activity and the kit's resistances (``runs/ir_grid.rst``). Each macro is taken
+at 1.5 mW. With the macros' own Liberty power on top (about 5.4 mW each under the workload) the
+worst point moved to a macro's pins, at 0.51% on VDD.
 
 .. list-table::
    :header-rows: 1
 
    * - supply and activity
      - straps and mesh every 10.8 um, VDD and VSS
-     - this grid, VDD and VSS
+     - grid of run p8, VDD and VSS
    * - over the M9 pins, workload
      - 1.80%, 0.94%
      - 0.44%, 0.48%
@@ -538,13 +553,13 @@ signoff feeds each net over its M9 pins, which is where the 3% is counted from. 
 the pins only through its bumps adds the spread from each bump, which the second row shows for one
 placement of a 50 um bump grid.
 
-In the cell area the M5 straps take 8.7% of the M5 tracks (4.1% with straps every 10.8 um), and
-over a macro its straps take a third, as before. 45 of the 668 agent pins on M5 lie on a track
-that a strap takes from 2.1 um inside the die edge (27 before), so their wires change layer within
-that distance. The stacks from M5 to M8 have six rows of cuts, so their M6 pads cover about 8 M6
-tracks instead of 25, and a macro loses 85 to 93 of its 437 M6 tracks to them instead of 130 to
-156. Global route of the placed database has no overflow, but its wirelength is 4.2% longer than
-with straps every 10.8 um, and M3 to M6 are used up to 52%.
+The grid of run p8 had M5 straps every 5.376 um per net. They took 8.7% of the M5 tracks of the
+switch column (4.1% at twice the pitch), and their stacks cut M6 there, where global route
+overflowed, so the pitch went back to 10.752 um. By the sums above the drop rises from 2.0 to
+4.6 mV of the 21 mV. The stacks from M5 to M8 have six rows of cuts, so their M6 pads cover about
+8 M6 tracks instead of 25, and a macro loses 85 to 93 of its 437 M6 tracks to them instead of 130
+to 156. The drop of this grid is measured by the final stage (PSM, first look) and by signoff's ir
+check on the routed database; see `Measured`_.
 
 Clocking
 ========

@@ -42,8 +42,9 @@ ROUTE_DB  := $(BUILD)/route/$(DESIGN).odb
 ECO_DB    := $(BUILD)/eco/$(DESIGN).odb
 FINAL_DB  := $(BUILD)/final/$(DESIGN).odb
 
-BACKEND_COMMON = flow/setup.tcl flow/settings.mk flow/backend.mk flow/repair.tcl constraints/func.sdc
-CTS_INPUTS     = $(PLACE_DB) $(BACKEND_COMMON) flow/cts.tcl flow/clock_balance.tcl scripts/clock_report.tcl
+BACKEND_COMMON = flow/setup.tcl flow/settings.mk flow/repair.tcl constraints/func.sdc
+CTS_INPUTS     = $(PLACE_DB) $(BUILD)/place/scan_chains.txt $(BACKEND_COMMON) flow/cts.tcl flow/clock_balance.tcl \
+                 flow/scan.tcl scripts/clock_report.tcl
 GROUTE_INPUTS  = $(CTS_DB) $(BACKEND_COMMON) flow/route.tcl scripts/clock_report.tcl
 ROUTE_INPUTS   = $(GROUTE_DB) $(BACKEND_COMMON) flow/route.tcl scripts/clock_report.tcl
 ECO_INPUTS     = $(ROUTE_DB) $(BUILD)/route/$(DESIGN).spef $(BACKEND_COMMON) flow/eco.tcl

@@ -3,6 +3,7 @@ set input_db $::env(BUILD)/place/$::env(DESIGN).odb
 source flow/setup.tcl
 source scripts/clock_report.tcl
 source flow/repair.tcl
+source flow/scan.tcl
 set cts_dir $::env(BUILD)/cts
 set reports $cts_dir/reports
 file mkdir $reports
@@ -208,6 +209,12 @@ clock_balance::legalize_new [clock_balance::placed_cells]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Scan chains restitched by clock branch, with the hold endpoints before and after
+hold_endpoint_table $reports/hold_endpoints_placed_chains.rpt
+scan_restitch $::env(BUILD)/place/scan_chains.txt $cts_dir/scan_chains.txt
+estimate_parasitics -placement
+hold_endpoint_table $reports/hold_endpoints.rpt
 report_clock_skew > $reports/skew_before_repair.rpt
 clock_report::write $reports/clock_before_repair.rpt
 clock_report::write_branches $reports/branches_before_repair.rpt $reports/branch_boxes.txt

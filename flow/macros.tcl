@@ -27,17 +27,20 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   incr placed
 
-  # Keep-outs: a halo all round, and the channel in front of the pin edge
+  # Keep-outs: a halo all round, and a strip in front of the pin edge for the pins' wires
+  # The rest of the channel takes cells. With the whole 9 um kept out, the switch column held
+  # nearly every cell at 90 to 110% local density and global route overflowed there (run p8).
   set lx [expr {$x - $::fp::halo_width}]
   set ly [expr {$y - $::fp::halo_width}]
   set ux [expr {$x + $macro_width + $::fp::halo_width}]
   set uy [expr {$y + $macro_height + $::fp::halo_width}]
+  set pin_strip $::env(PIN_STRIP_UM)
   if {$orientation eq "MY"} {
     set pin_edge [expr {$x + $macro_width}]
-    set channel [list $pin_edge $ly [expr {$pin_edge + $::fp::channel_width}] $uy]
+    set channel [list $pin_edge $ly [expr {$pin_edge + $pin_strip}] $uy]
   } else {
     set pin_edge $x
-    set channel [list [expr {$pin_edge - $::fp::channel_width}] $ly $pin_edge $uy]
+    set channel [list [expr {$pin_edge - $pin_strip}] $ly $pin_edge $uy]
   }
   dict set ::fp::macro_pin_edge $lane $pin_edge
   lappend ::fp::keepouts [list $lx $ly $ux $uy] $channel

@@ -19,7 +19,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
-# Rails on M1 with M2 followpins, thin M5 straps every 5.376 um per net, and an M8/M9 mesh every
+# Rails on M1 with M2 followpins, thin M5 straps every 10.752 um per net, and an M8/M9 mesh every
 # 5.44 um per net with the pins on M9. The pitches are whole M5 and M8 tracks. At this M8 pitch
 # every M5 strap between two macros of a column still meets an M8 strap of its net. The stacks
 # from M5 to M8 are held to six rows of cuts, which keeps their M6 pads to about eight tracks.
@@ -30,22 +30,29 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # M5 straps
-# The regular straps stop short of the east edge strip, so that both edge strips take the same
+# VDD and VSS alternate every 5.376 um. Straps every 2.688 um took twice the M5 tracks of the
+# switch column, and their stacks cut M6 there, where global route overflowed (run p8). The
+# regular straps stop short of the east edge strip, so that both edge strips take the same
 # pattern of their own below.
 lassign $::fp::core_box core_lx core_ly core_ux core_uy
 set macro_width [lindex $::fp::macro_size 0]
 set west_strip [list $core_lx [expr {[dict get $::fp::column_x cw0] - $::fp::halo_width}]]
 set east_strip [list [expr {[dict get $::fp::column_x ccw0] + $macro_width + $::fp::halo_width}] $core_ux]
 set strap_offset 4.32
-set strap_pairs [expr {int(([lindex $east_strip 0] - $core_lx - $strap_offset - 2.688) / 5.376) + 1}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.568 -pitch 5.376 -offset $strap_offset \
+set strap_pairs [expr {int(([lindex $east_strip 0] - $core_lx - $strap_offset - 5.376) / 10.752) + 1}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.256 -pitch 10.752 -offset $strap_offset \
   -number_of_straps $strap_pairs
 
-# Edge strips
+# Edge strips and outer channels
 # The input registers and their clock gates fill the strips between the core edge and the outer
 # macro halos at about 8 uA/um2. Four straps 0.816 um apart across each strip keep every rail
-# within 1.4 um of a feed of its net.
-foreach strip [list $west_strip $east_strip] {
+# within 1.4 um of a feed of its net. The rows of an outer channel, between a pin strip and the
+# next column's halo, reach no regular strap of one of the nets, so they take the same pattern.
+set west_channel [list [expr {[dict get $::fp::macro_pin_edge cw0] + $::env(PIN_STRIP_UM)}] \
+  [expr {[dict get $::fp::column_x cw1] - $::fp::halo_width}]]
+set east_channel [list [expr {[dict get $::fp::column_x ccw1] + $macro_width + $::fp::halo_width}] \
+  [expr {[dict get $::fp::macro_pin_edge ccw0] - $::env(PIN_STRIP_UM)}]]
+foreach strip [list $west_strip $east_strip $west_channel $east_channel] {
   lassign $strip low high
   set first [fp::snap_up [expr {($low + $high - 2.448) / 2.0}] 0.048]
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.696 -pitch 1.632 \

@@ -5,15 +5,13 @@
 # to global placement that shut every other cell out and, in this floorplan, made it diverge
 # (GPL-0304, GPL-0305). So a guide is a group whose members are set in their box as FIRM anchors.
 # Global placement spreads the logic around them, and the place stage releases them to PLACED
-# before repair and detailed placement. A box holds its members at a density of 40%, or 50% for
+# before repair and detailed placement. A box holds its members at a density of 40%, or 60% for
 # the lane state, whose links need little logic between them.
 lassign $::fp::core_box core_lx core_ly core_ux core_uy
 set core_height [expr {$core_uy - $core_ly}]
-lassign [fp::band_range 1] band1_ly band1_uy
 lassign [fp::band_range 2] band2_ly band2_uy
-lassign [fp::band_range 3] band3_ly band3_uy
 set guide_density 0.4
-set state_density 0.5
+set state_density 0.6
 
 set group_of {}
 set area_of {}
@@ -38,8 +36,10 @@ set members {
   allocator {^grant_reg_}
   allocator {^(u_input_c?cw[01][./](arrive|u_copy_gate)|lane_arrive)}
   allocator {^u_buffer_c?cw[01][./](head|second|third|count|queued|pending)\M}
-  cw_state  {^u_buffer_cw[01][./](gen_entry|free_map|write_entry|tail_entry)}
-  ccw_state {^u_buffer_ccw[01][./](gen_entry|free_map|write_entry|tail_entry)}
+  cw0_state  {^u_buffer_cw0[./](gen_entry|free_map|write_entry|tail_entry)}
+  cw1_state  {^u_buffer_cw1[./](gen_entry|free_map|write_entry|tail_entry)}
+  ccw0_state {^u_buffer_ccw0[./](gen_entry|free_map|write_entry|tail_entry)}
+  ccw1_state {^u_buffer_ccw1[./](gen_entry|free_map|write_entry|tail_entry)}
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || [dict exists $taken $inst]} {
@@ -83,31 +83,41 @@ proc ::fp::guide_area {area_of guide density} {
 
 # Guide boxes
 # The bypass registers of each side stand in a strip along that side's edge of the switch column,
-# where the macros' read data comes in, each slice in its band (DR-13). Behind them the lane state
-# of the side (per-entry links, tails and the free map) fills bands 1 to 3 (DR-10). The
-# allocator, the VC head summaries and the header copies of the flits in the input registers
-# share the middle of band 2 (DR-11). The rest of the switch column is left to the switch, its
-# output registers and all the logic.
+# where the macros' read data comes in, each slice in its band (DR-13). Each lane's state
+# (per-entry links, tails, the free map and the write entry) sits in the channel in front of its
+# own macro column, beside the write-address pins, centred on band 2 (DR-10). In the switch column
+# that state had pushed bands 1 to 3 to 90% and more (run p8). The allocator, the VC head summaries
+# and the header copies of the flits in the input registers share the middle of band 2 (DR-11).
+# The rest of the switch column is left to the switch, its output registers and all the logic.
 set bypass_width [expr {[fp::guide_area $area_of cw_bypass $guide_density] / $core_height}]
 set west_bypass [list $::fp::switch_lx $core_ly [expr {$::fp::switch_lx + $bypass_width}] $core_uy]
 set bypass_width [expr {[fp::guide_area $area_of ccw_bypass $guide_density] / $core_height}]
 set east_bypass [list [expr {$::fp::switch_ux - $bypass_width}] $core_ly $::fp::switch_ux $core_uy]
 
-set state_height [expr {$band3_uy - $band1_ly}]
-set west_state_lx [lindex $west_bypass 2]
-set west_state_ux [expr {$west_state_lx + [fp::guide_area $area_of cw_state $state_density] / $state_height}]
-set west_state [list $west_state_lx $band1_ly $west_state_ux $band3_uy]
-set east_state_ux [lindex $east_bypass 0]
-set east_state_lx [expr {$east_state_ux - [fp::guide_area $area_of ccw_state $state_density] / $state_height}]
-set east_state [list $east_state_lx $band1_ly $east_state_ux $band3_uy]
+# Placeable part of each lane's channel, from its pin strip to the next column
+set macro_width [lindex $::fp::macro_size 0]
+set pin_strip $::env(PIN_STRIP_UM)
+set channel_x [dict create \
+  cw0 [list [expr {[dict get $::fp::macro_pin_edge cw0] + $pin_strip}] \
+    [expr {[dict get $::fp::column_x cw1] - $::fp::halo_width}]] \
+  cw1 [list [expr {[dict get $::fp::macro_pin_edge cw1] + $pin_strip}] $::fp::switch_lx] \
+  ccw1 [list $::fp::switch_ux [expr {[dict get $::fp::macro_pin_edge ccw1] - $pin_strip}]] \
+  ccw0 [list [expr {[dict get $::fp::column_x ccw1] + $macro_width + $::fp::halo_width}] \
+    [expr {[dict get $::fp::macro_pin_edge ccw0] - $pin_strip}]]]
+
+set guides [dict create cw_bypass $west_bypass ccw_bypass $east_bypass]
+set core_middle [expr {($core_ly + $core_uy) / 2.0}]
+dict for {lane range} $channel_x {
+  lassign $range lx ux
+  set height [expr {min($core_height, [fp::guide_area $area_of ${lane}_state $state_density] / ($ux - $lx))}]
+  dict set guides ${lane}_state [list $lx [expr {$core_middle - $height / 2.0}] $ux [expr {$core_middle + $height / 2.0}]]
+}
 
 set width [expr {[fp::guide_area $area_of allocator $guide_density] / $::fp::band_height}]
-set width [expr {min($width, $east_state_lx - $west_state_ux)}]
+set width [expr {min($width, [lindex $east_bypass 0] - [lindex $west_bypass 2])}]
 set allocator [list [expr {$::fp::switch_mid - $width / 2.0}] $band2_ly \
   [expr {$::fp::switch_mid + $width / 2.0}] $band2_uy]
-
-set guides [dict create cw_bypass $west_bypass ccw_bypass $east_bypass \
-  cw_state $west_state ccw_state $east_state allocator $allocator]
+dict set guides allocator $allocator
 
 # Input registers beside their own pins
 # Clockwise lanes enter at the west edge and counterclockwise lanes at the east. Bit i of a lane
@@ -191,7 +201,7 @@ proc ::fp::fill_box {insts box} {
   }
 }
 
-foreach guide {cw_state ccw_state allocator} {
+foreach guide {cw0_state cw1_state ccw0_state ccw1_state allocator} {
   if {[dict exists $group_of $guide]} {
     fp::fill_box [dict get $group_of $guide] [dict get $guides $guide]
   }

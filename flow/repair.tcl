@@ -25,10 +25,68 @@ proc bounded_setup_repair {label} {
 # The func constraints hold scan_en low, which leaves the scan paths untimed. Hold is repaired with
 # scan_en free, so that the shift paths through SI are repaired too; setup is repaired with the
 # mode's own constraints only.
+# The kit's hold cells (HB1 to HB4) give more delay for their area than a buffer. The don't-use
+# list bars them everywhere else, since they are slow drivers.
 proc hold_repair {} {
   unset_case_analysis [get_ports scan_en]
+  set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  set_dont_use $hold_cells
   set_case_analysis 0 [get_ports scan_en]
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      dict incr counts [[$inst getMaster] getName]
+    }
+  }
+  puts "hold cells by master: $counts"
+}
+
+# Hold endpoints at FF with scan_en free, by the pin that captures (SI, D or another) and by
+# whether the launching and capturing registers hang on the same clock net (leaf buffer or gate)
+proc hold_endpoint_table {file} {
+  unset_case_analysis [get_ports scan_en]
+  set paths [find_timing_paths -path_delay min -corner ff -slack_max 0 -group_path_count 200000 \
+    -endpoint_path_count 1]
+  set table {}
+  foreach path $paths {
+    set end_pin [get_property $path endpoint]
+    set start_pin [get_property $path startpoint]
+    set pin [lindex [split [get_full_name $end_pin] /] end]
+    if {$pin ni {SI D}} {
+      set pin other
+    }
+    set branch "port"
+    if {![llength [get_ports -quiet [get_full_name $start_pin]]] && ![llength [get_ports -quiet [get_full_name $end_pin]]]} {
+      set launch_clock [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -of_objects $start_pin] -filter "name == CLK"]]
+      set capture_clock [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -of_objects $end_pin] -filter "name == CLK"]]
+      if {[llength $launch_clock] == 0 || [llength $capture_clock] == 0} {
+        set branch "other clock pin"
+      } elseif {[get_full_name $launch_clock] eq [get_full_name $capture_clock]} {
+        set branch "same clock net"
+      } else {
+        set branch "different clock nets"
+      }
+    }
+    set key [list $pin $branch]
+    set slack [get_property $path slack]
+    if {![dict exists $table $key]} {
+      dict set table $key [list 0 $slack]
+    }
+    lassign [dict get $table $key] count worst
+    dict set table $key [list [incr count] [expr {min($worst, $slack)}]]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set handle [open $file w]
+  puts $handle [format "%-6s %-22s %8s %12s" pin launch/capture endpoints worst_ps]
+  foreach key [lsort [dict keys $table]] {
+    lassign [dict get $table $key] count worst
+    puts $handle [format "%-6s %-22s %8d %12.1f" {*}$key $count $worst]
+  }
+  puts $handle [format "%-6s %-22s %8d" all "" [llength $paths]]
+  close $handle
+  puts "hold endpoints at FF: [llength $paths] ([file tail $file])"
 }
 
 # Buffer tree of a net that repair leaves alone

@@ -113,3 +113,86 @@ proc scan_port_buffer {side chain net} {
   [$buffer findITerm Y] connect $port_net
   return $port_net
 }
+
+# Restitch each chain by clock branch once the tree is built. A chain keeps its flops, so the
+# lengths stay balanced, but the flops of one leaf net or gate follow each other, so a shift path
+# crosses between branches only where the chain moves to the next branch. Stitched by location
+# alone, nearly every link joined two branches, and hold repair put 13,560 buffers on the shift
+# and functional paths (run p8). Branches are taken in the order in which the old chain first
+# reached them, and each branch's flops in nearest-neighbour order from where the chain stands.
+proc scan_restitch {old_file new_file} {
+  set block [ord::get_db_block]
+  set handle [open $old_file]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+
+  set crossings_before 0
+  set crossings_after 0
+  set out [open $new_file w]
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    set chain [lindex $words 1]
+    set flops {}
+    foreach name [lrange $words 3 end-1] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan: chain $chain flop $name is not in the database"
+      }
+      lappend flops $inst
+    }
+
+    # Branches in order of first reach
+    set branches {}
+    set previous_net ""
+    foreach inst $flops {
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {$previous_net ne "" && $clock_net ne $previous_net} {
+        incr crossings_before
+      }
+      set previous_net $clock_net
+      dict lappend branches $clock_net $inst
+    }
+
+    set in_buffer [$block findInst scan_in_buffer_$chain]
+    lassign [$in_buffer getLocation] x y
+    set order {}
+    dict for {clock_net members} $branches {
+      while {[llength $members]} {
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach inst $members {
+          lassign [$inst getLocation] mx my
+          set distance [expr {abs($mx - $x) + abs($my - $y)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $index
+          }
+          incr index
+        }
+        set inst [lindex $members $best]
+        set members [lreplace $members $best $best]
+        lappend order $inst
+        lassign [$inst getLocation] x y
+      }
+    }
+    incr crossings_after [expr {[dict size $branches] - 1}]
+
+    # Reconnect the scan inputs along the new order and the last flop to the port buffer
+    set previous [[$in_buffer findITerm Y] getNet]
+    set names {}
+    foreach inst $order {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      lappend names [$inst getName]
+    }
+    set out_input [[$block findInst scan_out_buffer_$chain] findITerm A]
+    $out_input disconnect
+    $out_input connect $previous
+    puts $out "chain $chain scan_in\[$chain\] [join $names] scan_out\[$chain\]"
+  }
+  close $out
+  puts "scan: restitched by clock branch, links between branches $crossings_before before, $crossings_after after"
+}

@@ -37,6 +37,8 @@ export DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDF* ICG* 
 export STDCELL_AREA_UM2 ?= 9503.3
 export CORE_UTILIZATION := 48
 export DIE_ASPECT   := 1.25
+# Cells stay this far from a macro's pin edge; the rest of its 9 um channel is placeable.
+export PIN_STRIP_UM := 3.0
 
 # Placement
 export PLACE_DENSITY ?= 0.60

@@ -42,7 +42,7 @@ foreach line [split [read_text $::env(SETTINGS)] \n] {
     dict set settings $key $value
   }
 }
-foreach key {CORE_UTILIZATION DIE_ASPECT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS MACRO_LIB} {
+foreach key {CORE_UTILIZATION DIE_ASPECT PIN_STRIP_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS MACRO_LIB} {
   if {![dict exists $settings $key]} {
     if {$key eq "MACRO_LIB" && [info exists ::env(MACRO_LIB)]} {
       dict set settings MACRO_LIB $::env(MACRO_LIB)
@@ -194,12 +194,12 @@ rule macros [expr {[llength $macro_faults] == 0}] \
   [expr {[llength $macro_faults] ? [join $macro_faults "; "] : "orientation, column, band, grid and status of all 20"}]
 
 # Keep-outs
-# A 1 um halo round every macro and a 9 um channel in front of its pin edge (east in MY, west in
-# R0) hold no row and no standard cell. Global placement spreads cells by density alone and
+# A 1 um halo round every macro and a strip of PIN_STRIP_UM in front of its pin edge (east in MY,
+# west in R0) hold no row and no standard cell. Global placement spreads cells by density alone and
 # leaves some over a keep-out, so in a database that is not yet legalized only the rows are
 # judged, and the cells are counted for the record.
 set halo [expr {round(1.0 * $dbu)}]
-set channel [expr {round(9.0 * $dbu)}]
+set channel [expr {round([dict get $settings PIN_STRIP_UM] * $dbu)}]
 set keepouts {}
 foreach inst $macros {
   set box [$inst getBBox]
