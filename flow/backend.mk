@@ -45,7 +45,7 @@ FINAL_DB  := $(BUILD)/final/$(DESIGN).odb
 BACKEND_COMMON = flow/setup.tcl flow/settings.mk flow/repair.tcl constraints/func.sdc
 CTS_INPUTS     = $(PLACE_DB) $(BUILD)/place/scan_chains.txt $(BACKEND_COMMON) flow/cts.tcl flow/clock_balance.tcl \
                  flow/scan.tcl scripts/clock_report.tcl
-GROUTE_INPUTS  = $(CTS_DB) $(BACKEND_COMMON) flow/route.tcl scripts/clock_report.tcl
+GROUTE_INPUTS  = $(CTS_DB) $(BACKEND_COMMON) flow/route.tcl scripts/clock_report.tcl scripts/route_demand.tcl
 ROUTE_INPUTS   = $(GROUTE_DB) $(BACKEND_COMMON) flow/route.tcl scripts/clock_report.tcl
 ECO_INPUTS     = $(ROUTE_DB) $(BUILD)/route/$(DESIGN).spef $(BACKEND_COMMON) flow/eco.tcl
 FINAL_INPUTS   = $(ECO_DB) $(BACKEND_COMMON) flow/final.tcl

@@ -73,6 +73,11 @@ if {$step eq "global"} {
   set overflow [route_globally -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $reports/congestion.rpt]
   puts $summary "overflow_first $overflow"
+  set ::env(CONGESTION) $reports/congestion.rpt
+  set ::env(TABLE) $reports/demand_first.rpt
+  if {[catch {source scripts/route_demand.tcl} message]} {
+    puts $summary "demand table not written: $message"
+  }
   estimate_parasitics -global_routing
   timing_summary global_route
 
@@ -107,6 +112,11 @@ if {$step eq "global"} {
   report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew cap fanout} \
     -format full_clock_expanded > $reports/setup_ss.rpt
   report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded > $reports/hold_ff.rpt
+  set ::env(CONGESTION) $reports/congestion_repair_timing.rpt
+  set ::env(TABLE) $reports/demand.rpt
+  if {[catch {source scripts/route_demand.tcl} message]} {
+    puts $summary "demand table not written: $message"
+  }
   close $summary
   if {$overflow > 0 || $congested > 0} {
     error "global route overflows ($overflow before repair, $congested congested cells after it)"

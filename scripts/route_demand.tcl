@@ -2,16 +2,19 @@
 # column, by band
 #   ODB=build/groute/ringstop.odb CONGESTION=build/groute/reports/congestion.rpt TABLE=out.rpt \
 #     openroad -no_init -exit scripts/route_demand.tcl
+# Without ODB it reads the database of the session that sources it.
 # Demand is the number of global-route guides of signal nets on a layer that cross the column's
 # middle line in a band. Free tracks are the layer's tracks in the band that no supply wire covers
 # at that line. Overflow is summed from the router's congestion report over the violations whose
 # boxes lie in the column.
-foreach name {ODB CONGESTION TABLE} {
+foreach name {CONGESTION TABLE} {
   if {![info exists ::env($name)]} {
     error "route_demand: $name is not set"
   }
 }
-read_db $::env(ODB)
+if {[info exists ::env(ODB)]} {
+  read_db $::env(ODB)
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,9 +40,9 @@ if {[llength $west_edge] != 10 || [llength $east_edge] != 10} {
 set column_lx [expr {[tcl::mathfunc::max {*}$west_edge] + round(9.0 * $dbu)}]
 set column_ux [expr {[tcl::mathfunc::min {*}$east_edge] - round(9.0 * $dbu)}]
 set middle [expr {($column_lx + $column_ux) / 2}]
-set band_height [expr {[$core dy] / 5.0}]
+set ::band_height [expr {[$core dy] / 5.0}]
 proc band_of {y} {
-  return [expr {max(0, min(4, int(($y - [[ord::get_db_block] getCoreArea] yMin) / $::band_height)))}]
+  return [expr {max(0, min(4, int(($y - [[[ord::get_db_block] getCoreArea] yMin]) / $::band_height)))}]
 }
 
 set layers {M2 M4 M6}
