@@ -200,9 +200,10 @@ set balance_history [clock_balance::delay_early_leaves $::env(BALANCE_BUFFER) $t
 
 # Legalize the delay buffers alone, then a last round on what legalizing moved
 clock_balance::legalize_new $before_delays
+set before_last_delays [clock_balance::placed_cells]
 lappend balance_history {*}[clock_balance::delay_early_leaves $::env(BALANCE_BUFFER) $target \
   $::env(BALANCE_TOLERANCE_PS) 2]
-clock_balance::legalize_new [clock_balance::placed_cells]
+clock_balance::legalize_new $before_last_delays
 
 # Constraints again with the tree built
 # Port budgets now count from the register nearest the mean arrival at each corner.
