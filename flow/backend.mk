@@ -45,8 +45,9 @@ FINAL_DB  := $(BUILD)/final/$(DESIGN).odb
 BACKEND_COMMON = flow/setup.tcl flow/settings.mk flow/repair.tcl constraints/func.sdc
 CTS_INPUTS     = $(PLACE_DB) $(BUILD)/place/scan_chains.txt $(BACKEND_COMMON) flow/cts.tcl flow/clock_balance.tcl \
                  flow/scan.tcl scripts/clock_report.tcl
-GROUTE_INPUTS  = $(CTS_DB) $(BACKEND_COMMON) flow/route.tcl scripts/clock_report.tcl scripts/route_demand.tcl
-ROUTE_INPUTS   = $(GROUTE_DB) $(BACKEND_COMMON) flow/route.tcl scripts/clock_report.tcl
+GROUTE_INPUTS  = $(CTS_DB) $(BACKEND_COMMON) flow/groute.tcl flow/route_layers.tcl scripts/clock_report.tcl \
+                 scripts/route_demand.tcl
+ROUTE_INPUTS   = $(GROUTE_DB) $(BACKEND_COMMON) flow/droute.tcl flow/route_layers.tcl scripts/clock_report.tcl
 ECO_INPUTS     = $(ROUTE_DB) $(BUILD)/route/$(DESIGN).spef $(BACKEND_COMMON) flow/eco.tcl
 FINAL_INPUTS   = $(ECO_DB) $(BACKEND_COMMON) flow/final.tcl
 
@@ -59,11 +60,11 @@ cts: place
 	@cat $(BUILD)/cts/reports/summary.rpt
 
 groute: cts
-	$(call stage,groute,$(GROUTE_INPUTS),$(GROUTE_DB),ROUTE_STEP=global $(RUN_OPENROAD) flow/route.tcl)
+	$(call stage,groute,$(GROUTE_INPUTS),$(GROUTE_DB),$(RUN_OPENROAD) flow/groute.tcl)
 	@cat $(BUILD)/groute/reports/summary.rpt
 
 route: groute
-	$(call stage,route,$(ROUTE_INPUTS),$(ROUTE_DB),ROUTE_STEP=detailed $(RUN_OPENROAD) flow/route.tcl)
+	$(call stage,route,$(ROUTE_INPUTS),$(ROUTE_DB),$(RUN_OPENROAD) flow/droute.tcl)
 	@cat $(BUILD)/route/reports/summary.rpt
 
 eco: route

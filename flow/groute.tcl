@@ -1,0 +1,98 @@
+# Global route stage: scan enable tree, global route judged before repair, repair on its parasitics
+set input_db $::env(BUILD)/cts/$::env(DESIGN).odb
+set stage_dir $::env(BUILD)/groute
+set ::clock_tree_built 1
+source flow/setup.tcl
+source scripts/clock_report.tcl
+source flow/repair.tcl
+set reports $stage_dir/reports
+file mkdir $reports
+set summary [open $reports/summary.rpt w]
+
+source flow/route_layers.tcl
+
+# Global route with its overflow, as the router's final table gives it
+proc route_globally {args} {
+  utl::teeStringBegin
+  set failed [catch {global_route {*}$args} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    error $message
+  }
+  if {![regexp -line {^Total\s.*\s(\d+)\s*$} $output -> overflow]} {
+    error "global_route: no total overflow in its report"
+  }
+  return $overflow
+}
+
+# Congested global-route cells listed in a congestion report; the router writes none without congestion
+proc congested_cells {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# Scan enable tree
+set port_buffer [[lindex [[[ord::get_db_block] findNet scan_en] getITerms] 0] getInst]
+set scan_enable [[$port_buffer findITerm Y] getNet]
+buffer_tree $scan_enable [list BUFx4_ASAP7_75t_$vt_tag 10 BUFx12_ASAP7_75t_$vt_tag 50]
+global_connect
+estimate_parasitics -placement
+
+# Global route, judged before any repair
+# Every global route allows congestion, so that the database and the congestion report are
+# written; the stage fails on any overflow left after them.
+pin_access
+set overflow [route_globally -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $reports/congestion.rpt]
+puts $summary "overflow_first $overflow"
+set ::env(CONGESTION) $reports/congestion.rpt
+set ::env(TABLE) $reports/demand_first.rpt
+if {[catch {source scripts/route_demand.tcl} message]} {
+  puts $summary "demand table not written: $message"
+}
+estimate_parasitics -global_routing
+timing_summary global_route
+
+# Electrical and timing repair on global-route parasitics
+set before_repair [placement_snapshot]
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+global_route -start_incremental
+legalize_changed $before_repair
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+set before_repair [placement_snapshot]
+if {!$::env(SKIP_REPAIR_TIMING)} {
+  bounded_setup_repair global_route
+  hold_repair
+}
+global_route -start_incremental
+legalize_changed $before_repair
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
+set congested [congested_cells $reports/congestion_repair_timing.rpt]
+puts $summary "congested_cells_after_repair $congested"
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+timing_summary repaired
+write_db $stage_dir/$::env(DESIGN).odb
+
+clock_report::write $reports/clock.rpt
+report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded > $reports/hold_ff.rpt
+set ::env(CONGESTION) $reports/congestion_repair_timing.rpt
+set ::env(TABLE) $reports/demand.rpt
+if {[catch {source scripts/route_demand.tcl} message]} {
+  puts $summary "demand table not written: $message"
+}
+close $summary
+if {$overflow > 0 || $congested > 0} {
+  error "global route overflows ($overflow before repair, $congested congested cells after it)"
+}
