@@ -17,8 +17,11 @@ source flow/setup.tcl
 set reports $stage_dir/reports
 file mkdir $reports
 
+# From the tree on, clock wires are estimated on the layer that the tree was sized for, as the
+# tree stage does; the platform's default is three times as resistive.
 if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 }
 set spef $stage_dir/$::env(DESIGN).spef
 if {$stage in {route eco final} && [file exists $spef]} {
