@@ -12,7 +12,7 @@ source flow/route_layers.tcl
 
 # Detailed route
 set route_args [list -output_drc $reports/route_drc.rpt -output_maze $stage_dir/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
   -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 

@@ -102,8 +102,7 @@ foreach inst $changed {
 }
 puts $summary "changed_cells [llength $changed] rerouted_nets [dict size $rerouted]"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {
   set stream [open $reports/route_drc.rpt]
