@@ -142,6 +142,28 @@ empty until routing is reached.
      - not read
      - not read
      - `p8_clock_tree.rst`
+   * - p9
+     - 9b48763
+     - global route
+     - -34.8 (global-route parasitics)
+     - -0.46
+     - +10.0
+     - 0
+     - not run
+     - 77,784
+     - 12,542
+     - `p9_channels_and_chains.rst`
+   * - p9b
+     - 9b48763, density 0.55
+     - global route
+     - -11.5 (global-route parasitics)
+     - -0.04
+     - +9.5
+     - 0
+     - not run
+     - 77,926
+     - 12,539
+     - `p9_channels_and_chains.rst`
 
 The pictures (``p6_placed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout.

@@ -1,0 +1,239 @@
+===========================================================
+p9: lane state in the channels, chains restitched by branch
+===========================================================
+
+Run p9 rebuilt the frozen RTL (commit 3005b29) from synthesis with three changes against p8, all
+aimed at the overflow of the switch column (DR-21). Run p9b is the same flow with a global
+placement density of 0.55 instead of 0.60, run side by side as a check of the density cap.
+
+- Floorplan. Only a 3 um pin strip in front of each macro's pin edge is kept out. Each lane's
+  links, tails, free map and write entry stand in the channel in front of its own macro column
+  (``flow/regions.tcl``), about 160 um tall at 60% density. The outer channels get four M5 straps
+  of their own, since their rows reach no regular strap of one of the nets.
+- Grid. The M5 straps are back at 10.752 um per net, VDD and VSS alternating every 5.376 um.
+- Scan. After the tree each chain keeps its flops but is restitched so that the flops of one
+  clock net follow each other (``scan_restitch`` in ``flow/scan.tcl``). Hold repair may use the
+  kit's hold cells HB1 to HB4.
+
+Placement
+=========
+
+With the lane state out of the column, placement met timing nearly everywhere (func at SS, ideal
+clocks, placement parasitics)::
+
+  before_repair_timing wns_ps 25.1 tns_ps 0.0
+  wns_ps -0.4   tns_ps -0.4
+  allocation         41.1  u_buffer_ccw0.queued[1]/QN -> u_allocator.grant_reg_source[3]/D
+  read_address      451.1  u_buffer_ccw0.read_address[4]/QN -> ...gen_slice[3].u_sram.u_macro/raddr_in[4]
+  switch            382.6  ...gen_slice[0].u_sram.u_macro/rdata_out[49] -> ...gen_eject_output[5].flit_q[49]/D
+  head_advance       32.7  u_buffer_cw1.queued[1]/QN -> u_buffer_ccw1.head[39]/D
+  inputs             30.5  core_inj_flit[2] -> u_inject_core.candidate[11]/D
+  outputs           271.8  ...gen_eject_output[4].flit_q[11]/QN -> core_ej_flit[267]
+
+The head advance gained 30 ps on p6, although the links now stand 20 to 60 um from the head
+registers: only the 20 bits of the lookup cross that distance. Cell area after placement is
+11,268 um2 (53.9%), p9b 11,282 um2 with WNS -9.9 ps.
+
+Density of the cells in 8 um squares across the switch column (x 41.6 to 115.9 um), bands 1 to 3,
+after the tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - most squares
+     - band 2, allocator
+     - bypass strips
+     - channels
+   * - p8
+     - 90 to 110%
+     - 93 to 99%
+     - 74 to 89%
+     - nothing (kept out)
+   * - p9
+     - 55 to 70%
+     - 90 to 97%
+     - 85 to 103%
+     - 60 to 90% where the lane state stands
+
+Clock tree
+==========
+
+The tree is built as in p8. Fewer gates were left late by legalizing their cells (77 against
+163), and after repair the tree met the port-register rule at both corners::
+
+  ss mean_insertion_ps 336.7
+  ss registers       skew_ps 54.4 off_mean_ps 27.4 over_limit 0
+  ff mean_insertion_ps 215.5
+  ff registers       skew_ps 45.6 off_mean_ps 23.2 over_limit 0
+
+Register skew at SS is still 4.4 ps over the 50 ps target. The balancing step leaves 340 leaves
+more than 8 ps after its target, because a leaf's delay is rounded to whole BUFx4 cells of 19.5 to
+23 ps, so a leaf can land up to half a cell late, and no step removes delay.
+
+Hold endpoints
+==============
+
+Hold endpoints at FF with scan_en free, before any hold repair (``hold_endpoint_table`` in
+``flow/repair.tcl``). The first table has the chains as stitched by location at placement, the
+second has them restitched by clock branch. Restitching cut the links between clock branches from
+8,432 to 1,541 and the failing scan inputs from 3,882 to 555.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - launch and capture
+     - chains by location
+     - restitched by branch
+     - worst (ps)
+   * - D
+     - from a port
+     - 3,223
+     - 3,224
+     - -58.2
+   * - D
+     - different clock nets
+     - 87
+     - 84
+     - -7.5
+   * - SI
+     - from a port (first flop of a chain)
+     - 14
+     - 14
+     - -54.8
+   * - SI
+     - different clock nets
+     - 3,882
+     - 555
+     - -35.7
+   * - other (clock-gate enables, macro inputs)
+     - other clock pin
+     - 640
+     - 637
+     - -27.0
+   * - all
+     -
+     - 7,846
+     - 4,514
+     -
+
+No endpoint with launch and capture on the same clock net fails. Most of what is left are the
+input registers, whose data arrive with the port's 0 ps minimum input delay from the mean clock
+arrival while their own clock arrives up to 30 ps after it. Hold repair then placed 5,167
+``HB4xp67`` cells, against 13,560 buffers in p8, and left no hold miss at either corner.
+
+Every mode and corner after the tree (``make mode_reports STAGE=cts``, placement parasitics, clock
+wires estimated on M5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+   * - func, SS
+     - -6.9
+     - -44.5
+     - +8.3
+   * - func, FF
+     - +235.5
+     - 0
+     - -0.0
+   * - shift, SS
+     - +3,993.1
+     - 0
+     - +27.6
+   * - shift, FF
+     - +4,266.7
+     - 0
+     - +8.3
+
+The first reading of these reports used the platform's clock wire resistance (51 ohm/um) rather
+than the tree's M5 (19 ohm/um) and showed func hold at FF of -24.3 ps. The tree stage and the
+reports now estimate clock wires alike.
+
+Global route
+============
+
+Both runs routed globally without overflow on any layer. The router needed 19 extra iterations in
+p9 and 14 in p9b to clear the overflow of its first pass, and stopped at zero::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              634339        250292           39.46%             0 /  0 /  0
+  M3              916379        496510           54.18%             0 /  0 /  0
+  M4              706885        335434           47.45%             0 /  0 /  0
+  M5              707027        278573           39.40%             0 /  0 /  0
+  M6              560485        195170           34.82%             0 /  0 /  0
+  M7              568482        117992           20.76%             0 /  0 /  0
+  Total          4093597       1673971           40.89%             0 /  0 /  0
+
+That is p9b's final table; p8 had 1,954 overflowed edges at 49.9% usage. The wirelength fell from
+1,403,232 um (p8) to 1,148,189 um (p9) and 1,140,177 um (p9b).
+
+Global-route guides of signal nets that cross the middle of the switch column (x = 78.70 um), by
+band, against the tracks that the grid leaves free on that line (``scripts/route_demand.tcl``).
+A guide box can cover the neighbouring global-route cells as well, so a crossing may count in two
+rows, and the figures are an upper bound of the wires. No band has overflow, in the column or
+outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - M2, p9 / p9b / free
+     - M4, p9 / p9b / free
+     - M6, p9 / p9b / free
+   * - 4
+     - 635 / 582 / 857
+     - 304 / 357 / 804
+     - 56 / 63 / 602
+   * - 3
+     - 690 / 727 / 857
+     - 479 / 428 / 803
+     - 221 / 182 / 603
+   * - 2
+     - 759 / 711 / 856
+     - 693 / 687 / 803
+     - 361 / 357 / 602
+   * - 1
+     - 806 / 821 / 857
+     - 494 / 527 / 804
+     - 206 / 179 / 603
+   * - 0
+     - 635 / 579 / 857
+     - 366 / 362 / 803
+     - 80 / 73 / 602
+
+The table could not be written inside the stage: the script's overflow array met a variable of the
+same name in the stage script (``demand table not written`` in the summary). It was written from
+the stage's database afterwards, and as the router wrote no congestion report (it writes none
+without congestion), the overflow column was read from an empty report.
+
+Setup at SS on global-route parasitics, before and after the stage's repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before repair, WNS / TNS
+     - after repair, WNS / TNS
+     - hold at SS / FF
+     - hold cells in all
+   * - p9 (density 0.60)
+     - -369.8 ps / -135.8 ns
+     - -34.8 ps / -0.46 ns
+     - +15.6 / +10.0 ps
+     - 6,265
+   * - p9b (density 0.55)
+     - -153.6 ps / -19.5 ns
+     - -11.5 ps / -0.04 ns
+     - +14.4 / +9.5 ps
+     - 5,767
+
+The lower density gave the router shorter detours and the repair far less to do (two rounds
+against four in p9, which stalled at -22 ps). p9b went on to detailed routing and p9 stopped at
+global route. With global-route parasitics the clock of p9b reads a register skew of 79.0 ps at SS
+and 62.3 ps at FF, with 22 port registers more than 30 ps from the mean at SS: the tree was
+balanced with every clock wire estimated on M5, and the router put them on M4 to M7.
