@@ -326,10 +326,21 @@ gate is an ICGx8DC (``STRONG`` = 1) placed beside it. Valids and other control f
 clock.
 
 After synthesis the flops are swapped to SDFH and stitched by location into 16 chains, balanced
-within one flop. At INJ_DEPTH 1 the 16,955 flops make chains of 1,059 and 1,060. ``scan_en``,
-``scan_in[15:0]`` and ``scan_out[15:0]`` are declared in the RTL (outputs tied low) and connected by
-the flow. Capture uses the functional clock with ``scan_en`` low, so the func mode covers it, and
-shift runs at 200 MHz in the shift mode.
+within one flop. At INJ_DEPTH 1 the 16,969 flops of the freeze synthesis make chains of 1,060 and
+1,061. ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are declared in the RTL (outputs tied
+low) and connected by the flow. Capture uses the functional clock with ``scan_en`` low, so the func
+mode covers it, and shift runs at 200 MHz in the shift mode.
+
+A shift path is a flop's QN wired to the next flop's SI, with no logic between, so it holds only
+where both flops see nearly the same clock. Once the tree is built, each chain keeps its flops but
+is stitched again so that the flops of one clock net (a leaf buffer or a gate) follow each other,
+and the chain crosses to another clock net only between runs. In run p9 that cut the links between
+clock nets from 8,432 to 1,541 and the failing scan inputs at FF from 3,882 to 555. Stitched by
+location alone, nearly every link crossed between branches, and hold repair in run p8 placed 13,560
+buffers. The hold cells that are left go mostly in front of the input registers, whose data arrive
+with a minimum input delay of 0 ps from the mean clock arrival while their own clock may arrive up
+to 30 ps after it. Hold repair may use the kit's hold cells (HB1 to HB4), which the don't-use list
+otherwise bars.
 
 Memories
 ========

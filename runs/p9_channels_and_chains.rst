@@ -237,3 +237,42 @@ against four in p9, which stalled at -22 ps). p9b went on to detailed routing an
 global route. With global-route parasitics the clock of p9b reads a register skew of 79.0 ps at SS
 and 62.3 ps at FF, with 22 port registers more than 30 ps from the mean at SS: the tree was
 balanced with every clock wire estimated on M5, and the router put them on M4 to M7.
+
+Trial p9c: clock wires on M4 and M5 only
+========================================
+
+On global-route parasitics the register skew of p9b grew from 56.8 to 79.0 ps at SS. Clock wires
+are sized on M5's resistance (19 ohm/um), while the router put them on M4 to M7, and M6 and M7
+have 12 to 13 ohm/um. Trial p9c took p9b's placement and limited clock routing to M4 and M5, whose
+resistances differ by 5%, in a copy of the flow that was not committed. The skew at global route
+stayed where it was, so the layers are not the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route parasitics
+     - p9b (M4 to M7)
+     - p9c (M4 and M5)
+   * - register skew, SS / FF (ps)
+     - 79.0 / 62.3
+     - 78.2 / 70.0
+   * - latest register from the mean, SS (ps)
+     - 48.8
+     - 50.5
+   * - setup WNS at SS after repair (ps)
+     - -11.5
+     - -167.7
+
+p9c also shows a weakness of the hold cells. Its repair at global route ended at +0.1 ps, and hold
+repair then put an ``HB4xp67`` in front of a port buffer that also feeds the injection queue's
+candidate logic::
+
+     7   23.91   85.69   50.74  797.93 ^ input4/Y (BUFx4_ASAP7_75t_L)
+     1    9.38  223.54  222.77 1020.70 ^ hold24470/Y (HB4xp67_ASAP7_75t_R)
+
+The cell gives about 48 ps at FF but 195 to 223 ps at SS with that load, four to five times as
+much, where a buffer gives about twice as much. The worst setup path (``core_inj_flit[0]`` into
+``u_inject_core.candidate[26]``) fell to -167.7 ps. In p9b the same kind of cell sits on
+``llc_inj_flit[2]`` after the tree (-138.2 ps there), and the global-route repair happened to
+recover it. The hold cells need a setup check at SS on every path through them, or a place behind
+the fork to the input register alone.
