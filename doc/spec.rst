@@ -454,6 +454,41 @@ the channels held nothing, and global route overflowed on 1,954 edges there, nea
 horizontal layers (``runs/p8_clock_tree.rst``). With the lane state in the channels, about
 2,100 um2 of flops leave the column.
 
+Across the middle of the switch column each band carries its lanes' read data and bypass data
+toward the output registers of both sides, and the outputs of the opposite direction. The table
+gives, for run p9b after global route, the guides of signal nets that cross the column's middle
+line on each horizontal layer against the tracks that the grid leaves free on that line. A guide
+can also cover the neighbouring global-route cells, so these counts are an upper bound of the
+wires; the router reported no overflow in any band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - M2 crossings / free tracks
+     - M4 crossings / free tracks
+     - M6 crossings / free tracks
+   * - 4
+     - 582 / 857
+     - 357 / 804
+     - 63 / 602
+   * - 3
+     - 727 / 857
+     - 428 / 803
+     - 182 / 603
+   * - 2
+     - 711 / 856
+     - 687 / 803
+     - 357 / 602
+   * - 1
+     - 821 / 857
+     - 527 / 804
+     - 179 / 603
+   * - 0
+     - 579 / 857
+     - 362 / 803
+     - 73 / 602
+
 Routing over the macros
 -----------------------
 
