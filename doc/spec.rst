@@ -837,8 +837,8 @@ where timing needs them, such as the AL and head advance paths.
 Measured
 ========
 
-Timing is func mode at SS with 5% OCV, ideal clocks and placement parasitics, from the placed runs
-recorded in ``runs/``. RD and ST cross a macro and rest on its typical-only view, so their figures
+Timing is func mode at SS with 5% OCV, from the runs recorded in ``runs/``: ideal clocks and
+placement parasitics up to placement, propagated clocks after the tree. RD and ST cross a macro and rest on its typical-only view, so their figures
 are estimates. The testbench figures are from the RTL at INJ_DEPTH 1.
 
 .. list-table::
@@ -892,18 +892,32 @@ are estimates. The testbench figures are from the RTL at INJ_DEPTH 1.
      - 4 and 6 cycles
      - not run
      -
-   * - port register arrival from the mean, slew at macro clock pins
-     - 30 ps, 60 ps
-     - not run (no clock tree)
-     -
-   * - routing overflow, DRC, LVS
-     - no overflow, no DRC or LVS class beyond a stock block's
-     - not run (not routed)
+   * - port register arrival from the mean
+     - 30 ps at SS and FF
+     - none beyond it after the tree on placement parasitics; 22 of 8,273 at SS and 5 at FF on
+       global-route parasitics, at most 48.8 ps off
+     - run p9b
+   * - register skew
+     - 50 ps at SS and FF
+     - 56.8 and 49.6 ps after the tree, 79.0 and 62.3 ps on global-route parasitics
+     - run p9b
+   * - hold cells
+     - as few as hold needs
+     - 5,146 after the tree and 5,767 after global route (p8: 13,560), hold met at SS and FF
+     - run p9b
+   * - routing overflow
+     - none
+     - none on any layer after global route (p8: 1,954 edges)
+     - run p9b
+   * - DRC, LVS
+     - no class beyond a stock block's
+     - not run (detailed route under way)
      -
    * - static IR drop per rail
      - 3%
-     - not run
-     -
+     - not run by signoff (no routed database); PSM on the global-route database of p9b with default
+       activity, 129 mW of cells at SS: 2.38% (VDD) and 2.33% (VSS)
+     - run p9b, global-route database
 
 The placed slack per stage in each run, in ps:
 

@@ -276,3 +276,35 @@ much, where a buffer gives about twice as much. The worst setup path (``core_inj
 ``llc_inj_flit[2]`` after the tree (-138.2 ps there), and the global-route repair happened to
 recover it. The hold cells need a setup check at SS on every path through them, or a place behind
 the fork to the input register alone.
+
+Detailed route
+==============
+
+p9b's detailed route runs with 7 threads and up to 64 iterations. Pin access took about 20
+minutes, and the first iterations went as follows::
+
+  iteration 0   47 min   39,798 violations (M2 eolKeepOut 11,340, M2 shorts 3,367, M3 spacing 2,140)
+  iteration 1   61 min   10,313 violations
+  iteration 2   about 45 min, 8,653 at 90%
+
+Most violations are end-of-line and short markers on M2 and M3 at the pins of dense cells, and the
+count falls slowly after the second iteration, so the route had not finished when this record was
+written. Nothing after detailed route (ECO, final stage, GDS of a routed layout, views, signoff)
+has run on this run.
+
+Final and view stages, tried on an unrouted database
+====================================================
+
+The final and view stage scripts had never run. They were tried on p9b's global-route database,
+in a scratch build folder, to find their faults before a routed database exists. Filler
+placement, DEF, GDS streaming through KLayout (36 MB, the macros left empty by
+``GDS_ALLOW_EMPTY``) and PSM ran; extraction found no wires, as expected, so the SPEF step was
+left out of the trial. PSM with default activity (129 mW of cells at SS) read 2.38% on VDD and 2.33%
+on VSS with this grid. The view script, with wires estimated from placement, wrote the LEF
+abstract, the Liberty view at SS, the netlist and the SDC, and the abutment check passed on that
+LEF::
+
+  PASS abutment: 1296 ring pairs, 1296 agent pins in 8 buses of .../ringstop.lef, ring pairs
+  opposite on M4 and M6, agent buses in bit order on M5 and M7
+
+The ECO stage needs a routed database and has not been tried.
