@@ -238,6 +238,28 @@ global route. With global-route parasitics the clock of p9b reads a register ske
 and 62.3 ps at FF, with 22 port registers more than 30 ps from the mean at SS: the tree was
 balanced with every clock wire estimated on M5, and the router put them on M4 to M7.
 
+Where the clock is late on global-route parasitics
+==================================================
+
+p9b's global-route database was routed again in a session of its own and the clock read by branch
+on global-route parasitics (``clock_report::write_branches``). The late branches are the link gates
+of the lane state in the west channels and the west macros' gates, and the early ones are the
+injection queues' wide gates::
+
+  units            branches  mean (ps)  latest (ps)
+  u_buffer_cw0           74      366.3        389.3
+  u_buffer_ccw0          74      365.1        379.1
+  u_buffer_cw1           74      364.2        381.7
+  u_switch               30      360.4        377.9
+  u_buffer_ccw1          74      360.1        372.6
+  u_inject_core           6      349.8        352.7
+  u_inject_llc            6      348.0        351.4
+
+The tree was balanced on Steiner estimates. The router takes the clock to the channels around the
+macro columns, where M1 to M4 are blocked, and so the channels' branches arrive 20 to 30 ps later
+than the estimate said, while the wide gates' buffers in the switch column arrive early. The next
+step is to balance the tree again on global-route parasitics, ahead of the global-route repair.
+
 Trial p9c: clock wires on M4 and M5 only
 ========================================
 
