@@ -165,5 +165,5 @@ empty until routing is reached.
      - 12,539
      - `p9_channels_and_chains.rst`
 
-The pictures (``p6_placed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
+The pictures (``p6_placed.png``, ``p9b_placed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout.
