@@ -238,6 +238,43 @@ global route. With global-route parasitics the clock of p9b reads a register ske
 and 62.3 ps at FF, with 22 port registers more than 30 ps from the mean at SS: the tree was
 balanced with every clock wire estimated on M5, and the router put them on M4 to M7.
 
+Every mode and corner of p9b (``make mode_reports``, placement parasitics with clock wires on
+M5, so the global-route row differs from the stage's own figures on global-route parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, mode, corner
+     - setup WNS / TNS (ps)
+     - hold WNS (ps)
+   * - tree, func, SS
+     - -138.2 / -1,233.3
+     - +10.5
+   * - tree, func, FF
+     - +214.8 / 0
+     - +3.0
+   * - tree, shift, SS
+     - +3,862.5 / 0
+     - +31.4
+   * - tree, shift, FF
+     - +4,212.0 / 0
+     - +10.0
+   * - global route, func, SS
+     - -19.0 / -59.2
+     - +8.8
+   * - global route, func, FF
+     - +207.8 / 0
+     - +3.7
+   * - global route, shift, SS
+     - +3,988.9 / 0
+     - +32.8
+   * - global route, shift, FF
+     - +4,215.0 / 0
+     - +10.4
+
+The tree's -138.2 ps is the hold cell in front of ``llc_inj_flit[2]``'s fork described under
+trial p9c; the global-route repair recovered it.
+
 Where the clock is late on global-route parasitics
 ==================================================
 
