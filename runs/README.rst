@@ -154,16 +154,28 @@ empty until routing is reached.
      - 12,542
      - `p9_channels_and_chains.rst`
    * - p9b
-     - 9b48763, density 0.55
-     - global route
-     - -11.5 (global-route parasitics)
-     - -0.04
-     - +9.5
+     - 9b48763 and 525ec15, density 0.55
+     - detailed route
+     - -88.2 (extracted)
+     - -5.25
+     - -0.3
      - 0
-     - not run
+     - 0 (router)
      - 77,926
      - 12,539
      - `p9_channels_and_chains.rst`
+   * - p9c
+     - trial, not committed
+     - global route
+     - -167.7 (global-route parasitics)
+     - -4.64
+     - +2.1
+     - 0
+     - not run
+     - not read
+     - not read
+     - `p9_channels_and_chains.rst`
 
-The pictures (``p6_placed.png``, ``p9b_placed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
-boxes and ``scripts/layout_picture.py`` draws them with KLayout.
+The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
+boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``
+draws the routed wires from a GDS.

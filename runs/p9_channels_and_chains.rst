@@ -339,17 +339,81 @@ the fork to the input register alone.
 Detailed route
 ==============
 
-p9b's detailed route runs with 7 threads and up to 64 iterations. Pin access took about 20
-minutes, and the first iterations went as follows::
+p9b's detailed route ran with 7 threads and ended clean after ten iterations in 3 h 9 min,
+after about 20 minutes of pin access::
 
   iteration 0   47 min   39,798 violations (M2 eolKeepOut 11,340, M2 shorts 3,367, M3 spacing 2,140)
-  iteration 1   61 min   10,313 violations
-  iteration 2   about 45 min, 8,653 at 90%
+  iteration 1   61 min   10,313
+  iteration 2   42 min    8,590
+  iteration 3   26 min      830
+  iteration 4    5 min      148
+  iterations 5 to 9         31, 19, 6, 6, 0
+  Total wire length = 979735 um.   Total number of vias = 1045274.
 
-Most violations are end-of-line and short markers on M2 and M3 at the pins of dense cells, and the
-count falls slowly after the second iteration, so the route had not finished when this record was
-written. Nothing after detailed route (ECO, final stage, GDS of a routed layout, views, signoff)
-has run on this run.
+No antenna repair was needed (the platform's LEF has no antenna rules). After extraction
+(``rcx_patterns.rules``, one extraction for both corners), every mode and corner
+(``make mode_reports STAGE=route``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS / TNS (ps)
+     - hold WNS / TNS (ps)
+   * - func, SS
+     - -88.2 / -5,251.9
+     - +19.6 / 0
+   * - func, FF
+     - +211.2 / 0
+     - -0.3 / -0.3
+   * - shift, SS
+     - +3,911.8 / 0
+     - +32.1 / 0
+   * - shift, FF
+     - +4,210.9 / 0
+     - +8.2 / 0
+
+The worst setup path is the link lookup of lane ``ccw0``, whose links stand in the outer east
+channel. The six bits of ``lookup_entry`` select among 64 entries of 20 bits, and their buffer
+trees (fanout 55 to 81, 113 to 117 ps a stage) take 420 ps before the multiplexer; the launching
+register's clock also arrives 37 ps after the capturing one's::
+
+  358.08 ^ u_buffer_ccw0.lookup_entry[2]/CLK (SDFHx1_ASAP7_75t_L)
+  547.39 v place15415/Y (BUFx6f_ASAP7_75t_SL)      55   60.24 fF
+  664.70 v place15408/Y (BUFx5_ASAP7_75t_SL)       81   60.42 fF
+  777.99 v place15407/Y (BUFx6f_ASAP7_75t_SL)      71   51.70 fF
+ 1367.73 ^ u_buffer_ccw0.second[9]/D (SDFHx1_ASAP7_75t_L)
+  -88.22   slack (VIOLATED)
+
+The clock on extracted wires is further from balance than any estimate showed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted
+     - SS
+     - FF
+   * - register skew (ps)
+     - 93.6
+     - 76.1
+   * - registers more than 30 ps from the mean (port registers)
+     - 63 (43)
+     - 33 (13)
+   * - farthest from the mean (ps)
+     - 62.0
+     - 50.8
+   * - mean insertion (ps)
+     - 338.7
+     - 218.5
+
+Slew misses 320 ps on 10,240 pins at SS, 9,891 of them scan-enable pins of flops and 97 inputs
+of the ``scan_en`` buffer tree (up to 895 ps): the tree of BUFx4 cells on 10 um tiles drives too
+many pins per cell, and repair never sees the net, which the func constraints hold at 0. The other
+252 are data pins near 408 ps. No capacitance or fanout miss was reported.
+
+The picture ``p9b_routed.png`` shows M4 to M7 of the routed database (M4 orange, M5 green, M6
+red, M7 blue). It is drawn from a GDS that the final stage's script streamed from the routed
+database in a scratch folder, without the ECO; that GDS is not a hand-off view.
 
 Final and view stages, tried on an unrouted database
 ====================================================

@@ -1,5 +1,5 @@
 # Hold slack at FF of the same endpoints with placement-estimated and with extracted wires
-#   STAGE_DB=build/route/ringstop.odb SPEF=build/route/ringstop.spef TABLE=out.rpt \
+#   STAGE_DB=build/route/ringstop.odb SPEF=build/route/ringstop.spef TABLE=out.rpt CLOCK_WIRE_LAYER=M5 \
 #     SDC=constraints/func.sdc openroad -no_init -exit scripts/hold_drift.tcl
 # The endpoints are the 2,000 with the least hold slack under the placement estimate, scan paths
 # included. The change from estimated to extracted slack sizes the margin that hold repair
@@ -14,6 +14,9 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+
+# Clock wires estimated as the tree and hold repair see them
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 proc endpoint_slacks {pins} {
   set slacks {}

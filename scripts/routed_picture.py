@@ -1,5 +1,5 @@
-# Picture of the routed layout for the README and the run records: signal metal M3 to M7 from the
-# final GDS with the platform's layer colours
+# Picture of the routed layout for the README and the run records: signal metal M4 to M7 from the
+# final GDS
 #   klayout -zz -rd gds=build/final/ringstop.gds -rd lyp=$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp \
 #     -rd png_file=runs/p9_routed.png -r scripts/routed_picture.py
 import re
@@ -15,13 +15,22 @@ index = view.load_layout(gds, True)
 view.load_layer_props(lyp)
 view.max_hier()
 
-# Routing layers only; the M2 rails, the grid on M8 and M9 and the cells' own layers would hide
-# the wires
-shown = re.compile(r"\bM[3-7] drawing")
+# Signal layers M4 to M7 in solid colours of their own; the M2 rails, M3, the grid on M8 and M9
+# and the cells' own layers would hide the wires
+colours = {"M4": 0xe08020, "M5": 0x30a030, "M6": 0xd03030, "M7": 0x3050d0}
+layer_name = re.compile(r"\b(M[4-7]) drawing")
 node = view.begin_layers()
 while not node.at_end():
     layer = node.current()
-    layer.visible = bool(shown.search(layer.name or ""))
+    found = layer_name.search(layer.name or "")
+    layer.visible = bool(found)
+    if found:
+        colour = colours[found.group(1)]
+        layer.fill_color = colour
+        layer.frame_color = colour
+        layer.dither_pattern = 0
+        layer.transparent = False
     node.next()
+view.set_config("bitmap-oversampling", "2")
 view.zoom_fit()
 view.save_image(png_file, 480, 600)
