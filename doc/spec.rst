@@ -894,12 +894,13 @@ are estimates. The testbench figures are from the RTL at INJ_DEPTH 1.
      -
    * - port register arrival from the mean
      - 30 ps at SS and FF
-     - none beyond it after the tree on placement parasitics; 22 of 8,273 at SS and 5 at FF on
-       global-route parasitics, at most 48.8 ps off
+     - 13 of 8,273 beyond it at SS after the tree on placement parasitics; 22 at SS and 5 at FF on
+       global-route parasitics; 43 and 13 on extracted wires, at most 62.0 ps off
      - run p9b
    * - register skew
      - 50 ps at SS and FF
-     - 56.8 and 49.6 ps after the tree, 79.0 and 62.3 ps on global-route parasitics
+     - 56.8 and 49.6 ps after the tree, 79.0 and 62.3 ps on global-route parasitics, 93.6 and
+       76.1 ps extracted
      - run p9b
    * - hold cells
      - as few as hold needs
@@ -909,9 +910,21 @@ are estimates. The testbench figures are from the RTL at INJ_DEPTH 1.
      - none
      - none on any layer after global route (p8: 1,954 edges)
      - run p9b
+   * - detailed route
+     - no violation
+     - none left after ten iterations
+     - run p9b
+   * - setup after detailed route, func at SS
+     - met
+     - -88.2 ps, TNS -5.25 ns, extracted (the link lookup of lane ``ccw0``)
+     - run p9b
+   * - hold after detailed route, func and shift at SS and FF
+     - met
+     - func +19.6 ps at SS and -0.3 ps at FF (one endpoint), shift +32.1 and +8.2 ps
+     - run p9b
    * - DRC, LVS
      - no class beyond a stock block's
-     - not run (detailed route under way)
+     - not run (no GDS of the final stage yet)
      -
    * - static IR drop per rail
      - 3%

@@ -21,6 +21,9 @@ export BALANCE_TOLERANCE_PS := 8
 export SETUP_REPAIR_TNS_PCT ?= 30
 export SETUP_REPAIR_PASSES  ?= 4
 export SETUP_REPAIR_ROUNDS  ?= 4
+# Hold margin: on the 2,000 endpoints with the least hold slack at FF, extraction after detailed
+# route moved hold slack by -8.7 ps at worst (1st percentile -3.6 ps) against the placement
+# estimate that repair sees (run p9b, scripts/hold_drift.tcl), so repair keeps 10 ps.
 export HOLD_MARGIN_PS       ?= 10
 export SKIP_REPAIR_TIMING   ?= 0
 
