@@ -19,13 +19,14 @@ foreach corner {ss ff} {
   read_spef -corner $corner $::env(BUILD)/route/$::env(DESIGN).spef
 }
 
+# Neither Liberty nor the SDC sets a fanout limit, and the fanout count crashes OpenSTA without
+# one (a segmentation fault in CheckFanouts), so fanout is not counted.
 proc misses {} {
   return [list \
     setup [sta::endpoint_violation_count max] \
     hold [sta::endpoint_violation_count min] \
     slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]]
+    capacitance [sta::max_capacitance_violation_count]]
 }
 
 proc timing_summary {label} {
