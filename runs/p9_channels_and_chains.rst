@@ -411,6 +411,25 @@ of the ``scan_en`` buffer tree (up to 895 ps): the tree of BUFx4 cells on 10 um 
 many pins per cell, and repair never sees the net, which the func constraints hold at 0. The other
 252 are data pins near 408 ps. No capacitance or fanout miss was reported.
 
+signoff's timing and routing groups were run on the routed database
+(``signoff run signoff/ringstop.toml --only timing,routing -D final_db=...``, its own extraction)
+and agree with the figures above::
+
+  PASS  parasitics   3 of 3 items passed
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 10223 pins over; worst scan_en_buffered13837_tree_29424072/A 0.8948 ns (at most 0.32)
+  FAIL  slack        33 of 36 items passed
+        fail setup/func/SS: -0.088221 ns (at least 0), u_buffer_ccw0.lookup_entry[2]/QN to
+             u_buffer_ccw0.second[9]/D; 346 of 35899 endpoints miss, by 5.229 ns in all
+        fail hold/func/FF: -0.000332 ns (at least 0), u_config.head_header[22]/QN to
+             u_switch.gen_slice[0].gen_lane_output[1].flit_q[22]/D; 1 of 35899 endpoints miss
+        fail hold/shift/FF: the same endpoint
+  PASS  corners      11 of 11 items passed
+  PASS  routing      6 of 6 items passed
+
+This is a partial run on the detailed-route database, not the sign-off of the block: the ECO,
+the final stage and every other group have not run on it.
+
 The picture ``p9b_routed.png`` shows M4 to M7 of the routed database (M4 orange, M5 green, M6
 red, M7 blue). It is drawn from a GDS that the final stage's script streamed from the routed
 database in a scratch folder, without the ECO; that GDS is not a hand-off view.
