@@ -430,6 +430,15 @@ and agree with the figures above::
 This is a partial run on the detailed-route database, not the sign-off of the block: the ECO,
 the final stage and every other group have not run on it.
 
+The same run's clocks, sdc, constrained and exceptions checks had not finished after an hour
+when the session ended, and have no verdict here.
+
+The ECO stage was started on the routed database. Its first try stopped at a segmentation fault
+in OpenSTA's fanout count (``sta::CheckFanouts::check``), which neither Liberty nor the SDC limits;
+the stage no longer counts fanout. The second try repaired setup on extracted wires to +0.2 ps
+(estimated for the changed nets) and hold on 81 endpoints, and its incremental detailed route was
+at 20% of the first iteration after 14 minutes when the session ended, so no ECO database exists.
+
 The picture ``p9b_routed.png`` shows M4 to M7 of the routed database (M4 orange, M5 green, M6
 red, M7 blue). It is drawn from a GDS that the final stage's script streamed from the routed
 database in a scratch folder, without the ECO; that GDS is not a hand-off view.
