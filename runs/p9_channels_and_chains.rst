@@ -458,4 +458,4 @@ LEF::
   PASS abutment: 1296 ring pairs, 1296 agent pins in 8 buses of .../ringstop.lef, ring pairs
   opposite on M4 and M6, agent buses in bit order on M5 and M7
 
-The ECO stage needs a routed database and has not been tried.
+The ECO stage needs a routed database; its tries are described under Detailed route.
