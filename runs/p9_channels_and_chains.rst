@@ -436,8 +436,13 @@ when the session ended, and have no verdict here.
 The ECO stage was started on the routed database. Its first try stopped at a segmentation fault
 in OpenSTA's fanout count (``sta::CheckFanouts::check``), which neither Liberty nor the SDC limits;
 the stage no longer counts fanout. The second try repaired setup on extracted wires to +0.2 ps
-(estimated for the changed nets) and hold on 81 endpoints, and its incremental detailed route was
-at 20% of the first iteration after 14 minutes when the session ended, so no ECO database exists.
+(estimated for the changed nets) and hold on 81 endpoints, and its incremental detailed route
+stopped six minutes in on a pin whose net the repair had not touched::
+
+  [ERROR DRT-1231] Pin u_buffer_cw1.gen_entry\[12\].next_link\[14\]/SE does not have access point
+
+That pin is a scan-enable pin of a flop beside the legalized repair cells. The wires of the nets
+on such pins have to go as well before the router runs again, so no ECO database exists yet.
 
 The picture ``p9b_routed.png`` shows M4 to M7 of the routed database (M4 orange, M5 green, M6
 red, M7 blue). It is drawn from a GDS that the final stage's script streamed from the routed
