@@ -33,9 +33,16 @@ export SKIP_REPAIR_TIMING   ?= 0
 # Global and detailed routing
 export ROUTING_ADJUSTMENT   := 0.25
 export DETAILED_ROUTE_ITERATIONS ?= 64
-# The ECO's detailed route runs again after a pin without an access point (DRT-1231) has had its
-# nets unrouted, at most this many times in all
-export ECO_ROUTE_TRIES      ?= 4
+# ECO: Vt swaps on the routed database. A swap for setup must leave the cell's hold slack at the
+# hold margin, one for hold its setup slack at the setup margin. The margins cover the difference
+# between the flow's timing and signoff's on the same extraction: setup agreed to 0.1 ps and hold
+# at FF differed by 2.4 ps in run p11 (-9.1 ps in the flow, -11.5 ps in signoff), and signoff
+# also times hold at TT, which the flow does not.
+export ECO_SETUP_MARGIN_PS  ?= 2
+export ECO_HOLD_MARGIN_PS   ?= 5
+export ECO_ROUNDS           ?= 3
+# A cell is swapped only where its slack in the other check exceeds that check's margin by this
+export ECO_SWAP_HEADROOM_PS ?= 10
 
 # Final layout
 # Only filler cells go in after routing: decap cells placed over routed M1 can break spacing.

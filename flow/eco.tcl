@@ -1,17 +1,17 @@
-# ECO stage: last setup, hold and electrical repair on the routed database
+# ECO stage: the last setup, hold and slew repair on the routed database, by Vt swaps only
+# Each change puts a cell's other Vt flavour in its place. The flavours share footprint, pins and
+# metal and differ only in their implant layers, so every wire stays as routed, nothing is
+# legalized or routed again, and the routed extraction still holds for every net. The ECO that
+# resized cells and added hold buffers had its detailed route rerun the whole block (1 h 40 min),
+# and the new wires left setup 14.5 ps worse than before it (run p11).
 set input_db $::env(BUILD)/route/$::env(DESIGN).odb
 set ::clock_tree_built 1
 source flow/setup.tcl
-source flow/repair.tcl
 set eco_dir $::env(BUILD)/eco
 set reports $eco_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
 set summary [open $reports/summary.rpt w]
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 set_propagated_clock [all_clocks]
 
 # Parasitics of the routed database, one extraction for both corners
@@ -39,191 +39,271 @@ proc timing_summary {label} {
   flush $::summary
 }
 
-timing_summary routed
-set router_violations 0
-set stream [open $::env(BUILD)/route/reports/summary.rpt]
-regexp -line {^router_violations (\d+)} [read $stream] -> router_violations
-close $stream
-set before [misses]
-if {[tcl::mathop::+ {*}[dict values $before]] == 0 && $router_violations == 0} {
-  puts $summary "nothing to repair"
-  close $summary
-  write_db $eco_dir/$::env(DESIGN).odb
-  return
-}
+# Flavours from the slowest to the fastest
+set flavours {R L SL}
+set setup_margin $::env(ECO_SETUP_MARGIN_PS)
+set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
-# Cells as they stand, to find what the repair adds or resizes
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
-
-# Repair
-# The func constraints hold scan_en at 0, so the slew of its buffer tree is repaired with it free
-# (run p9b routed: 9,891 scan-enable pins and 97 tree inputs over the 320 ps limit at SS).
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
-bounded_setup_repair eco
-hold_repair
-
-# Legalize only new and resized cells: every other cell is locked for detailed placement. A cell
-# swapped to another Vt flavour of the same cell keeps its place and its wires, since the flavours
-# differ only in their implant layers (run p9b's ECO swapped 591 cells).
-proc same_cell {old new} {
-  regsub {_(R|L|SL)$} $old {} old_base
-  regsub {_(R|L|SL)$} $new {} new_base
-  return [expr {$old_base eq $new_base}]
-}
-set changed {}
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
+proc flavour_step {inst step} {
   set master [[$inst getMaster] getName]
-  if {[dict exists $placed $name] && ([lindex [dict get $placed $name] 0] eq $master ||
-                                      [same_cell [lindex [dict get $placed $name] 0] $master])} {
-    if {[lindex [dict get $placed $name] 0] ne $master} {
-      incr swapped
+  if {![regexp {^(.*_ASAP7_75t)_(R|L|SL)$} $master -> base flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch $::flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavours]} {
+    return ""
+  }
+  set cells [get_lib_cells -quiet */${base}_[lindex $::flavours $index]]
+  if {[llength $cells] == 0} {
+    return ""
+  }
+  return [lindex $cells 0]
+}
+
+proc sta_inst {inst} {
+  return [sta::find_instance [string map {\\ {}} [$inst getName]]]
+}
+
+# Worst setup and hold slack over a cell's pins, in ps
+proc cell_slack {inst which} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects [sta_inst $inst]] {
+    set slack [get_property $pin $which]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
     }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+  }
+  return $worst
+}
+
+# Cells that drive the clock network (tree buffers, inverters and gates), which no swap touches
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set clock_cells [[$iterm getInst] getName] 1
+      }
     }
+  }
+}
+
+proc is_port {pin} {
+  return [expr {[llength [get_ports -quiet [get_full_name $pin]]] > 0}]
+}
+
+# The failing paths of one kind at one corner, as a list of {endpoint cells register}: the cells
+# are the path's logic after its startpoint, the launching register included, the clock network
+# and the capturing register not, which comes last (empty at an output port). Everything is read before the first swap changes the timing graph.
+proc failing_paths {delay corner margin} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
+                      -group_path_count 20000 -endpoint_path_count 1] {
+    set end_pin [get_property $path_end endpoint]
+    set end_inst ""
+    if {[is_port $end_pin]} {
+      set end_name [list port [get_full_name $end_pin]]
+    } else {
+      set end_inst [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+      set end_name [list pin [get_cells -of_objects $end_pin] [get_property $end_pin lib_pin_name]]
+    }
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      if {[is_port $pin]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne $end_inst && ![dict exists $::clock_cells [$inst getName]] && [lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+    lappend found [list $end_name $cells $end_inst]
+  }
+  return $found
+}
+
+set swaps {}
+proc swap {inst lib_cell} {
+  set old [[$inst getMaster] getName]
+  replace_cell [sta_inst $inst] $lib_cell
+  if {![dict exists $::swaps [$inst getName]]} {
+    dict set ::swaps [$inst getName] $old
+  }
+  return $old
+}
+
+proc unswap {inst old} {
+  replace_cell [sta_inst $inst] [lindex [get_lib_cells */$old] 0]
+}
+
+# An endpoint as {port name} or {pin instance lib_pin}, which stay valid when cells are swapped
+proc end_slack {end_name which} {
+  if {[lindex $end_name 0] eq "port"} {
+    set pin [get_ports [lindex $end_name 1]]
   } else {
-    lappend changed $inst
+    set pin [get_pins -of_objects [lindex $end_name 1] -filter "lib_pin_name == [lindex $end_name 2]"]
   }
-}
-puts $summary "vt_swapped_cells $swapped"
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-global_connect
-check_supplies
-
-# Old wires of every net on a changed cell go, so that the router connects the new pins. The nets
-# of the cells beside a changed cell in its row go too: the router recomputes their pin access,
-# and a pin that kept its old wires can be left without an access point (DRT-1231, second ECO try
-# on p9b). Unrouting the cells' rows above and below as well took 14,583 nets of p9b and a first
-# router iteration of an hour.
-proc destroy_wires {nets label} {
-  set count 0
-  foreach net $nets {
-    if {![dict exists $::rerouted [$net getName]] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-    dict set ::rerouted [$net getName] $label
-  }
-  return $count
+  return [get_property $pin $which]
 }
 
-proc signal_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK RESET SCAN TIEOFF}} {
-      lappend nets $net
+# Each round swaps its cells together and then reads the timing once: a timing update after each
+# single swap took over ten minutes for the first hundred paths of run p11. A cell is only a
+# candidate with a headroom of its own in the other check, and a swap of the round that still
+# lies on a path failing that other check is undone.
+set headroom $::env(ECO_SWAP_HEADROOM_PS)
+
+proc swap_all {insts step} {
+  set done {}
+  foreach inst $insts {
+    set cell [flavour_step $inst $step]
+    if {$cell ne "" && ![dict exists $done $inst]} {
+      dict set done $inst [swap $inst $cell]
     }
   }
-  return $nets
+  return $done
 }
 
-# Cells by row and 2 um column, to find the neighbours of each changed cell
-set bin_dbu [expr {2 * [$block getDbUnitsPerMicron]}]
-set bins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCoreAutoPlaceable] && ![[$inst getMaster] isFiller]} {
-    set box [$inst getBBox]
-    for {set column [expr {[$box xMin] / $bin_dbu}]} {$column <= [$box xMax] / $bin_dbu} {incr column} {
-      dict lappend bins [list $column [$box yMin]] $inst
+proc undo_on_failing {done delay margin} {
+  set undone 0
+  foreach corner {ss ff} {
+    foreach entry [failing_paths $delay $corner $margin] {
+      foreach inst [lindex $entry 1] {
+        if {[dict exists $done $inst]} {
+          unswap $inst [dict get $done $inst]
+          dict unset done $inst
+          incr undone
+        }
+      }
     }
   }
+  return [list [dict size $done] $undone]
 }
-set reach [expr {[$block getDbUnitsPerMicron] / 2}]
 
-set rerouted {}
-set changed_nets 0
-set neighbour_nets 0
-foreach inst $changed {
-  incr changed_nets [destroy_wires [signal_nets $inst] changed]
+proc hold_free {} {
+  unset_case_analysis [get_ports scan_en]
 }
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  for {set column [expr {$x0 / $bin_dbu}]} {$column <= $x1 / $bin_dbu} {incr column} {
-    if {![dict exists $bins [list $column [$box yMin]]]} {
+
+proc hold_func {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Setup, in func mode: the cells of each failing path at SS go one flavour faster, the launching
+# and capturing registers too (a shorter clock-to-output and setup time). A faster register also
+# shortens its shift path, which func mode, with scan_en held at 0, does not time; the undo step
+# times hold with scan_en free.
+proc setup_round {} {
+  set chosen {}
+  foreach entry [failing_paths max ss $::setup_margin] {
+    lassign $entry end_name cells end_inst
+    if {$end_inst ne ""} {
+      lappend cells $end_inst
+    }
+    foreach inst $cells {
+      if {[flavour_step $inst 1] ne "" &&
+          [cell_slack $inst slack_min] >= $::hold_margin + $::headroom} {
+        dict set chosen $inst 1
+      }
+    }
+  }
+  set done [swap_all [dict keys $chosen] 1]
+  hold_free
+  set result [undo_on_failing $done min $::hold_margin]
+  hold_func
+  return $result
+}
+
+# Hold, at SS and FF with scan_en free so that the shift paths count: on each failing path, the
+# cells with the most setup slack go one flavour slower, one cell for each 3 ps that the path
+# lacks, since one step adds about that much to a small cell at FF
+proc hold_round {} {
+  hold_free
+  set chosen {}
+  foreach corner {ff ss} {
+    foreach entry [failing_paths min $corner $::hold_margin] {
+      lassign $entry end_name cells
+      set lacking [expr {$::hold_margin - [end_slack $end_name slack_min]}]
+      set wanted [expr {max(1, int(ceil($lacking / 3.0)))}]
+      set ranked {}
+      foreach inst $cells {
+        if {[flavour_step $inst -1] ne "" && ![dict exists $chosen $inst]} {
+          set slack [cell_slack $inst slack_max]
+          if {$slack >= $::setup_margin + $::headroom} {
+            lappend ranked [list $inst $slack]
+          }
+        }
+      }
+      foreach candidate [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$wanted - 1}]] {
+        dict set chosen [lindex $candidate 0] 1
+      }
+    }
+  }
+  set done [swap_all [dict keys $chosen] -1]
+  hold_func
+  return [undo_on_failing $done max $::setup_margin]
+}
+
+# Slew: the driver of each net with a pin over its limit takes the fastest flavour. Most of run
+# p11's were repair buffers in RVT driving 60 loads or so.
+proc slew_round {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set chosen {}
+  foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)$} $report] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {[llength $net] == 0} {
       continue
     }
-    foreach other [dict get $bins [list $column [$box yMin]]] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1} {
-        incr neighbour_nets [destroy_wires [signal_nets $other] neighbour]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {![dict exists $::clock_cells [$inst getName]] && [flavour_step $inst 1] ne ""} {
+        dict set chosen $inst 1
       }
     }
   }
+  set done {}
+  foreach step {1 1} {
+    dict for {inst old} [swap_all [dict keys $chosen] $step] {
+      if {![dict exists $done $inst]} {
+        dict set done $inst $old
+      }
+    }
+  }
+  hold_free
+  set result [undo_on_failing $done min $::hold_margin]
+  hold_func
+  return $result
 }
-puts $summary "changed_cells [llength $changed] rerouted_nets $changed_nets neighbour_nets $neighbour_nets"
-flush $summary
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 
-# A pin still left without an access point has its net's wires destroyed, and the router runs
-# again, at most ECO_ROUTE_TRIES times in all
-proc route_details {} {
-  detailed_route -output_drc $::reports/route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-    -verbose 1
-}
-set tries 0
-while 1 {
-  incr tries
-  file delete $reports/route_drc.rpt
-  set route_log ""
-  set failed [catch {tee -variable route_log route_details} message]
-  if {!$failed} {
+timing_summary routed
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set kept 0
+  foreach kind {setup hold slew} {
+    lassign [${kind}_round] swapped undone
+    puts $summary "round $round $kind: $swapped swaps kept, $undone undone"
+    incr kept $swapped
+    timing_summary "round$round"
+  }
+  if {$kept == 0} {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$tries >= $::env(ECO_ROUTE_TRIES) || [llength $pins] == 0} {
-    puts $summary "detailed route failed on try $tries: $message"
-    close $summary
-    error "detailed route failed on try $tries: $message"
-  }
-  foreach {line pin} $pins {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "pin $pin named by the router is not in the database"
-    }
-    set count 0
-    foreach net [signal_nets $inst] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-    puts $summary "try $tries: $pin without access point, [$inst getName]: $count nets unrouted"
-    flush $summary
+}
+
+# Cells that end in another flavour, by the flavour they left and the one they took
+set moves {}
+dict for {name old} $swaps {
+  set new [[[$block findInst $name] getMaster] getName]
+  if {$new ne $old} {
+    regexp {_(R|L|SL)$} $old -> from
+    regexp {_(R|L|SL)$} $new -> to
+    dict incr moves "$from->$to"
   }
 }
-unset route_log
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-  set stream [open $reports/route_drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $stream]]
-  close $stream
-}
-puts $summary "router_violations $violations"
+puts $summary "vt_swapped_cells [tcl::mathop::+ 0 {*}[dict values $moves]] $moves"
+puts $summary "router_violations unchanged: no cell moved and no wire changed"
 write_db $eco_dir/$::env(DESIGN).odb
 
-# Timing after the ECO, extracted once the database is written
+# Timing after the ECO on a new extraction of the same wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $eco_dir/$::env(DESIGN).spef
@@ -233,4 +313,5 @@ foreach corner {ss ff} {
 timing_summary eco
 report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded > $reports/setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded > $reports/hold_ff.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical.rpt
 close $summary
