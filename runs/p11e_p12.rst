@@ -1,0 +1,90 @@
+==================================================
+Trial p11e and run p12: an ECO that keeps the wires
+==================================================
+
+p11e: trial, the Vt-swap ECO on p11's routed database
+=====================================================
+
+The ECO stage of c3114d1 (``flow/eco.tcl``) run alone on p11's routed database and its
+extraction, at one thread in a scratch build folder whose ``route`` folder is p11's. It changes
+cells only by swapping a cell for another Vt flavour of the same cell, whose layout differs only
+in its implant layers, so that no cell moves and no wire changes; nothing is legalized or routed
+again. Each round:
+
+- setup: the cells of every failing path at SS, the launching and capturing registers included,
+  go one flavour faster where their hold slack is at least the hold margin plus 10 ps;
+- hold (scan_en free, so that shift paths count): on each failing path at FF and SS, the cells
+  with the most setup slack (at least the setup margin plus 10 ps) go one flavour slower, one for
+  each 3 ps that the path lacks;
+- slew: the driver of each net with a pin over its limit takes the fastest flavour;
+- after each kind, one timing update, and every swap of that kind that lies on a path failing
+  the other check is undone.
+
+Margins: setup 2 ps, hold 5 ps (``ECO_SETUP_MARGIN_PS``, ``ECO_HOLD_MARGIN_PS``), three rounds.
+
+A first form checked each swap on its own, with a timing update after each; it had not finished
+the first hundred setup paths after ten minutes and was stopped. A second form kept registers out
+of the setup swaps (for fear of shift hold, which the undo step now covers) and ended at -30.7 ps,
+all cells of the worst path already in SLVT but its launching register. The third form, committed,
+from the stage's ``reports/summary.rpt`` (ps)::
+
+  routed   ss wns_ps -61.4 tns_ps -3383.8 whs_ps 3.4 ths_ps 0.0
+  routed   ff wns_ps 210.9 tns_ps 0.0 whs_ps -1.5 ths_ps -1.9
+  routed setup 270 hold 2 slew 143 capacitance 0
+  round 1 setup: 1455 swaps kept, 0 undone
+  round1   ss wns_ps -9.2 tns_ps -39.9 whs_ps 3.4 ths_ps 0.0
+  round 1 hold: 16 swaps kept, 0 undone
+  round1   ss wns_ps -9.2 tns_ps -39.9 whs_ps 14.8 ths_ps 0.0
+  round1   ff wns_ps 218.1 tns_ps 0.0 whs_ps 4.0 ths_ps 0.0
+  round 1 slew: 4 swaps kept, 0 undone
+  round1 setup 7 hold 0 slew 97 capacitance 0
+  round 2 setup: 37 swaps kept, 0 undone
+  round2   ss wns_ps -7.9 tns_ps -20.4 whs_ps 14.8 ths_ps 0.0
+  round 3 setup: 26 swaps kept, 0 undone
+  round3   ss wns_ps -7.9 tns_ps -7.9 whs_ps 14.8 ths_ps 0.0
+  vt_swapped_cells 1538 L->SL 1516 R->L 6 L->R 16
+  eco      ss wns_ps -7.9 tns_ps -7.9 whs_ps 14.8 ths_ps 0.0
+  eco      ff wns_ps 218.1 tns_ps 0.0 whs_ps 4.0 ths_ps 0.0
+  eco setup 1 hold 0 slew 97 capacitance 0
+
+The last lines (``eco``) are read on a new extraction of the written database and equal the
+ECO's own, so the swaps left every wire as it was. The stage took 41 minutes (p11's ECO: 1 h 53
+min) and moved 1,516 cells from LVT to SLVT.
+
+What is left:
+
+- setup -7.9 ps on one endpoint, ``u_buffer_ccw0.lookup_entry[2]`` to ``u_buffer_ccw0.second[10]``:
+  every cell of the path is SLVT now. 354 ps of its 926 ps of data path are four placement
+  buffers in a row (``place15416`` to ``place15407``, 140.7 ps for the last), which carry the link
+  lookup across the lane buffer; that is placement's to fix, not the ECO's.
+- 97 slew pins over 320 ps in the flow's report (the worst over both corners, 341.7 ps against
+  342.2 ps before the ECO). They lie on a few nets that placement's repair buffers drive to many
+  loads, for instance ``place14158`` (BUFx10, 123 loads), ``place14164`` (BUFx10, 105 loads) and
+  ``place14091`` (BUFx10, 70 loads), all SLVT after the ECO; the wire dominates the slew. They
+  need the net split before detailed route (below). p11's final layout had only 24 such pins,
+  since p11's ECO had put repair buffers into these nets and rerouted them.
+- the clock-pin slew at TT (signoff's clocks check) is the tree's, which no ECO of this kind
+  touches.
+
+signoff's ``slack`` and ``electrical`` checks on the ECO's database (``signoff run -j 4
+signoff/ringstop.toml --only slack,electrical -D final_db=.../eco/ringstop.odb``, 12 minutes)::
+
+  FAIL  electrical   7 of 13 items passed, 723 s
+        fail slew/func/SS: 9 pins over; worst _078574_/A 0.3238 ns (at most 0.32)
+        fail slew/func/TT: 15 pins over; worst _078574_/A 0.3266 ns (at most 0.32)
+        fail slew/func/FF: 97 pins over; worst _078574_/A 0.3417 ns (at most 0.32)
+        (shift: the same pins)
+  FAIL  slack        35 of 36 items passed, 727 s
+        fail setup/func/SS: -0.00793 ns (at least 0), u_buffer_ccw0.lookup_entry[2]/QN to
+             u_buffer_ccw0.second[10]/D; 1 of 35899 endpoints miss, by 0.00793 ns in all
+  figures: period_ns=1 setup_slack_ns=-0.00793 hold_slack_ns=0.004047
+
+signoff agrees with the flow to 0.1 ps: setup -7.9 ps on one endpoint, hold +4.0 ps, and every
+hold item, TT included, passes. Against p11's final layout (-75.9 ps on 422 endpoints, hold
+-11.5 ps) the ECO gains 68 ps of setup and 15.5 ps of hold; the slew misses are those of the
+routed database, which p11's rerouting ECO had partly buffered.
+
+The fix for the slew misses is in the flow's repair, not in the ECO: every stage's
+``repair_design`` now works to a fanout limit of 48 (``MAX_FANOUT``, set by ``flow/setup.tcl``
+for the flow only; the SDC sets none), so that no repair buffer drives 70 to 123 loads over the
+lane buffers. It changes placement, and the next full run judges it.
