@@ -30,8 +30,9 @@ place_VARS        := PLACE_DENSITY
 REPAIR_VARS       := SETUP_REPAIR_TNS_PCT SETUP_REPAIR_PASSES SETUP_REPAIR_ROUNDS HOLD_MARGIN_PS SKIP_REPAIR_TIMING
 cts_VARS          := CLOCK_VT CLOCK_BUFFER CLOCK_GATE BALANCE_BUFFER BALANCE_PASSES CLOCK_WIRE_LAYER \
                      MIN_CLOCK_LAYER GATE_TAP_REACH_UM GATE_DIRECT_SPAN_UM GATE_CLUSTER_SPAN_UM \
+                     GATE_DIRECT_SINKS GATE_CLUSTER_SINKS \
                      BALANCE_TOLERANCE_PS $(REPAIR_VARS)
-groute_VARS       := MIN_CLOCK_LAYER ROUTING_ADJUSTMENT BALANCE_BUFFER BALANCE_PASSES BALANCE_TOLERANCE_PS \
+groute_VARS       := MIN_CLOCK_LAYER ROUTING_ADJUSTMENT CLOCK_BUFFER BALANCE_BUFFER BALANCE_PASSES BALANCE_TOLERANCE_PS \
                      GATE_TAP_REACH_UM $(REPAIR_VARS)
 route_VARS        := MIN_CLOCK_LAYER ROUTING_ADJUSTMENT DETAILED_ROUTE_ITERATIONS
 eco_VARS          := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_ROUNDS ECO_SWAP_HEADROOM_PS
@@ -109,7 +110,7 @@ ci:
 
 # Lock, design and bench, coverage, and mutants, side by side with three threads each. A failed
 # run fails the target once all three have ended. An OPEN verdict exits 0 while its misses stand
-# in tb/pending.
+# in signoff/pending.
 function:
 	@mkdir -p $(BUILD)/signoff
 	@$(SIGNOFF) run -j 3 signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/function \

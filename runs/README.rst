@@ -188,14 +188,14 @@ empty until routing is reached.
      - `p10_p11_full_runs.rst`
    * - p11
      - 00956d6
-     - ECO; final stage, views and signoff under way
-     - -75.9 after the ECO (extracted); -61.4 before it
+     - signoff's full run: FAIL on slack, clocks (clock-pin slew at TT), electrical (slew)
+     - -75.9 after the ECO (signoff); -61.4 before it
      - -6.82
-     - -9.1
+     - -11.5 (signoff; TT -5.4)
      - 0
-     - 0 (router)
-     - not read
-     - not read
+     - 0 (router), signoff's drc passes
+     - 78,323
+     - 12,638
      - `p10_p11_full_runs.rst`
    * - p11g
      - trial, not committed
@@ -219,6 +219,17 @@ empty until routing is reached.
      - not read
      - not read
      - `p10_p11_full_runs.rst`
+   * - p11e
+     - c3114d1 (ECO stage alone on p11's routed database)
+     - ECO; signoff --only slack,electrical
+     - -7.9 (signoff, 1 endpoint)
+     - -0.008
+     - +4.0 (signoff, all corners pass)
+     - 0
+     - unchanged: no wire moved
+     - 78,148
+     - not read
+     - `p11e_p12.rst`
 
 The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``
