@@ -328,7 +328,36 @@ macro in the trial on the placed database, so they do not rest on the macros' vi
      - 14.4 mV (VDD) and 12.4 mV (VSS) by signoff's ir check on run p11's final layout, which is
        not signed off
    * - DRC and LVS of the GDS
-     - both pass in signoff's run on p11's final layout (DRC on 64 of 320 windows, LVS with the
-       macros as black boxes); that run had not ended, and the layout is not signed off
+     - both pass in signoff's full run on p11's final layout (DRC on 64 of 320 windows, LVS with
+       the macros as black boxes); the run's verdict is SIGNOFF FAIL on other checks
    * - abutment check on the final LEF
      - passed on the LEF of run p11's final layout (``make views``); that run is not signed off
+
+Open items that integration has to know
+=======================================
+
+The block is not signed off. The rows of ``signoff/pending``, with what each means from outside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure in run p11
+     - what it means for the chip
+   * - setup at SS
+     - -75.9 ps on 422 endpoints inside the block (lane-buffer link lookup); -7.9 ps on one
+       endpoint after the Vt-swap ECO on the same routed database (trial p11e)
+     - inside the block only: no port arc misses its budget. The clock must not be planned above
+       1.0 GHz at SS on these views.
+   * - hold at FF and TT
+     - -11.5 ps at FF and -5.4 ps at TT on one input register (``ring_w_cw0_flit[19]``) after
+       p11's ECO; every hold item passes after the Vt-swap ECO (trial p11e)
+     - an input arc of the west ring edge: the neighbour's output must not arrive earlier than
+       the budget assumes until a full run closes it
+   * - clock-pin slew at TT
+     - up to 110.9 ps on 2,327 of 16,969 register pins, against 60 ps
+     - inside the block; it widens the registers' setup and hold windows and is part of the
+       setup and hold figures of the views
+   * - data-pin slew
+     - up to 330 ps against 320 ps on 24 pins at FF
+     - inside the block, on high-fanout nets; no port pin is among them
