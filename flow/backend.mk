@@ -16,6 +16,12 @@ export GATE_TAP_REACH_UM    := 40
 # parasitics (trial p11g)
 export GATE_DIRECT_SPAN_UM  := 30
 export GATE_CLUSTER_SPAN_UM := 25
+# A gate drives at most this many flops directly, and a buffer under a wide gate at most this many.
+# Clock-pin slew at TT on p11's routed database (scripts/clock_slew.tcl): gates with up to 24
+# flops 33.8 ps at worst, gates with 64 flops up to 103.5 ps (1,364 pins over the 60 ps limit),
+# BUFx12 with up to 32 flops over 25 um up to 70.9 ps.
+export GATE_DIRECT_SINKS    := 32
+export GATE_CLUSTER_SINKS   := 24
 export BALANCE_TOLERANCE_PS := 8
 
 # Timing repair after the tree and after routing

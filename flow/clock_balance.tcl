@@ -19,6 +19,11 @@ namespace eval clock_balance {
   # keeps the leaf within the tolerance after the target (1), where one buffer adds more than
   # twice the tolerance
   variable stay_within_tolerance 0
+  # With stay_within_tolerance, a pass closes only this share of each leaf's gap, and the unit is
+  # measured again after each pass. The first pass's unit (14.5 ps) read less than what a chain's
+  # buffers then added (20.9 ps), since the buffers of the first pass also unloaded the tree nets
+  # above them, and the whole gaps of the second pass left 553 leaves late (trial p13t).
+  variable damping 0.7
 
   # Parasitics again after edits
   proc refresh {} {
@@ -171,7 +176,7 @@ namespace eval clock_balance {
           continue
         }
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne $::env(CLOCK_BUFFER)} {
+        if {[[$inst getMaster] getName] ne $::env(CLOCK_BUFFER) || [string match clock_balance_* [$inst getName]]} {
           continue
         }
         set next [output_net $inst]
@@ -278,23 +283,36 @@ namespace eval clock_balance {
     return [lindex [lindex [lsort -real -index 0 $weighted] end] 0]
   }
 
-  # Put count delay buffers in front of a leaf, beside its driver. Below a gate, they go in front
-  # of the gate's clock input. On a tree net, they drive only the leaf's own pins, so that gates
-  # and buffers hung on the same net keep their arrival.
+  # Put count delay buffers in front of a leaf, beside its driver, and return 1 if they went in
+  # front of the driver, 0 if the first took the leaf off a shared net. Where the driver's net holds
+  # only the leaf's pins (a gate, a buffer under a gate, a leaf buffer, an earlier delay buffer),
+  # they go in front of the driver's clock input, so that the driver still drives the pins. On a
+  # tree net that also carries other gates or buffers, the first buffer takes the leaf's pins off
+  # the net, so that those keep their arrival, and it is a tree buffer: a BUFx4 that drove the
+  # 22 to 30 flops of a leaf gave them up to 104 ps of clock slew at TT against 60 (run p11).
   proc delay_leaf {driver_input sinks count cell} {
     variable serial
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    if {[string match ICG* [[[$driver_input getInst] getMaster] getName]]} {
+    set driver [$driver_input getInst]
+    set loads_on_net 0
+    foreach iterm [[output_net $driver] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads_on_net
+      }
+    }
+    set in_front [expr {[string match ICG* [[$driver getMaster] getName]] || $loads_on_net == [llength $sinks]}]
+    if {$in_front} {
       set loads [list $driver_input]
     } else {
       set loads $sinks
     }
-    lassign [[$driver_input getInst] getLocation] x y
+    lassign [$driver getLocation] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     for {set i 0} {$i < $count} {incr i} {
       incr serial
       set net [[lindex $loads 0] getNet]
-      insert_buffer -buffer_cell $cell -net [$net getName] \
+      set buffer_cell [expr {[llength $loads] > 1 ? $::env(CLOCK_BUFFER) : $cell}]
+      insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
         -load_pins [lmap load $loads {sta_pin $load}] -location $location \
         -buffer_name clock_balance_$serial -net_name clock_balance_net_$serial
       set buffer [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
@@ -304,6 +322,7 @@ namespace eval clock_balance {
         }
       }
     }
+    return $in_front
   }
 
   # Passes of measure and delay on every leaf below clk; the first pass puts one buffer on each
@@ -344,13 +363,24 @@ namespace eval clock_balance {
       before_edit
       if {$unit_ps == 0.0} {
         variable first_pass_gaps
+        # The unit is measured on the buffers that went in front of a driver, which is what every
+        # later buffer of a leaf is: a tree buffer that takes a leaf off a shared net adds less
+        # (15.3 ps measured over both kinds in a first form of trial p13t, 19.9 ps over BUFx4s
+        # alone in run p12; that trial's next pass then left 486 leaves late)
         set measured {}
+        set measured_off {}
         foreach {driver_input gap net arrival sinks} $gaps {
           if {$gap >= $first_pass_gaps * $tolerance_ps} {
-            delay_leaf $driver_input $sinks 1 $cell
-            lappend measured [lindex $sinks 0] $arrival
+            if {[delay_leaf $driver_input $sinks 1 $cell]} {
+              lappend measured [lindex $sinks 0] $arrival
+            } else {
+              lappend measured_off [lindex $sinks 0] $arrival
+            }
             incr placed
           }
+        }
+        if {![llength $measured]} {
+          set measured $measured_off
         }
         if {!$placed} {
           break
@@ -366,21 +396,32 @@ namespace eval clock_balance {
         continue
       }
       variable stay_within_tolerance
+      variable damping
+      set measured {}
       foreach {driver_input gap net arrival sinks} $gaps {
         if {$stay_within_tolerance} {
-          set count [expr {int(floor(($gap + $tolerance_ps) / $unit_ps))}]
+          set count [expr {int(floor(($damping * $gap + $tolerance_ps) / $unit_ps))}]
         } else {
           set count [expr {int(floor($gap / $unit_ps + 0.5))}]
         }
         if {$count > 0} {
           delay_leaf $driver_input $sinks $count $cell
           incr placed $count
+          lappend measured [lindex $sinks 0] $arrival $count
         }
       }
       refresh
       if {!$placed} {
         break
       }
+      # What one buffer added in this pass, for the next
+      worst_slack -max
+      set added {}
+      foreach {sink arrival count} $measured {
+        lappend added [expr {([arrival_ss $sink] - $arrival) / $count}]
+      }
+      set unit_ps [expr {max(5.0, [clock_report::mean $added])}]
+      puts [format "clock_balance: pass %d, one %s added %.1f ps" $pass $cell $unit_ps]
     }
     puts [format "clock_balance: %d delay buffers" [expr {$serial - $first}]]
     return $history

@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
   set gate_output [$inst findITerm GCLK]
   $gate_output disconnect
-  if {$span <= $::env(GATE_DIRECT_SPAN_UM) && [llength $xs] <= 64} {
+  if {$span <= $::env(GATE_DIRECT_SPAN_UM) && [llength $xs] <= $::env(GATE_DIRECT_SINKS)} {
     lappend direct_outputs $gate_output $gated_net
   } else {
     lappend wide_outputs $gate_output $gated_net
@@ -119,7 +119,8 @@ foreach {gate_output gated_net} [concat $direct_outputs $wide_outputs] {
 # direct gates even when hung high on the tree (run p8c).
 set cluster_buffers 0
 foreach gate $wide_gates {
-  incr cluster_buffers [clock_balance::cluster_gate $gate $::env(CLOCK_BUFFER) 32 $::env(GATE_CLUSTER_SPAN_UM)]
+  incr cluster_buffers [clock_balance::cluster_gate $gate $::env(CLOCK_BUFFER) $::env(GATE_CLUSTER_SINKS) \
+    $::env(GATE_CLUSTER_SPAN_UM)]
 }
 puts "buffers under wide gates: $cluster_buffers"
 set_propagated_clock [all_clocks]

@@ -47,3 +47,4 @@ export PLACE_DENSITY ?= 0.55
 export SCAN_CHAINS  := 16
 export REPAIR_SLEW_MARGIN := 20
 export REPAIR_CAP_MARGIN := 20
+export MAX_FANOUT := 48

@@ -41,6 +41,12 @@ if {[regexp -line {^.*(not found|no valid objects).*$} $sdc_messages unmatched]}
   error "$::env(SDC): $unmatched"
 }
 source $platform_dir/setRC.tcl
+
+# Fanout limit of the flow's own repair, not of the SDC: nets that placement's repair buffers
+# drove to 71 to 124 loads came out of detailed route with up to 342 ps of slew against the
+# 320 ps limit at pins far from the driver, although global route's estimate had passed them
+# (run p11, trial p11e).
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 set routing_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[info exists input_db]} {
   set_routing_layers -signal $routing_layers -clock $routing_layers
