@@ -88,3 +88,56 @@ The fix for the slew misses is in the flow's repair, not in the ECO: every stage
 ``repair_design`` now works to a fanout limit of 48 (``MAX_FANOUT``, set by ``flow/setup.tcl``
 for the flow only; the SDC sets none), so that no repair buffer drives 70 to 123 loads over the
 lane buffers. It changes placement, and the next full run judges it.
+
+p13t: trial, a tree with capped leaves
+======================================
+
+The tree stage of 787bc88 on p12's placed database (the same placement as p11's), at 4 threads in
+a scratch build folder, judged on placement parasitics. What changed against p12's tree stage:
+
+- a gate drives its flops directly only where they span at most 30 um and number at most 32
+  (``GATE_DIRECT_SINKS``); otherwise one level of BUFx12 under it drives runs of at most 24 flops
+  (``GATE_CLUSTER_SINKS``) and 25 um;
+- a delay buffer goes in front of the leaf's driver wherever the driver's net holds only the
+  leaf, and where the leaf shares a tree net, the buffer that takes it off is a BUFx12;
+- the balance measures what one buffer adds on the buffers that went in front of a driver, closes
+  70% of each gap a pass, and measures again after each pass.
+
+A first form without the last point measured 14.5 ps for one buffer in its first pass, while the
+buffers of the next pass added 20.9 ps each: the first pass's buffers also unloaded the tree nets
+above them. Its second pass left 553 leaves late, and the register skew after the stage was 77.2
+ps at SS. Its clock-pin slew at TT (``scripts/clock_slew.tcl`` on the stage's database, placement
+parasitics with the clock on M5)::
+
+  register clock pins 16989, over 60 ps at TT: 0, worst 50.0 ps
+  driver_cell                   sinks  drivers sinks_over   worst_ps
+  BUFx12_ASAP7_75t_SL             <=8       88          0       12.9
+  BUFx4_ASAP7_75t_SL              <=8       19          0       17.5
+  ICGx8DC_ASAP7_75t_SL            <=8       20          0       27.5
+  BUFx12_ASAP7_75t_SL            <=16      147          0       47.0
+  BUFx12_ASAP7_75t_SL            <=24      433          0       50.0
+  ICGx8DC_ASAP7_75t_SL           <=24      260          0       30.0
+
+against 2,329 pins over 60 ps and 103.6 ps at worst on p11's routed database. The worst drivers
+are cluster buffers under wide gates whose runs span up to 25 um; the routed figure may be higher,
+and the full run has to show it.
+
+The committed form (``clock_balance: pass 2, one BUFx4_ASAP7_75t_SL added 20.4 ps``; 160 leaves
+late after the passes against 167 in p12), tree stage in ps:
+
+==================================  ================  ================
+                                    p12               p13t
+==================================  ================  ================
+setup at SS before repair           -57.9 / -5051     -56.3 / -6130
+setup at SS after repair, WNS/TNS   -8.2 / -8.2       -8.2 / -74.7
+hold at SS / FF after repair        +8.1 / +6.6       +16.5 / +7.7
+register skew at SS / FF            56.2 / 45.8       54.7 / 49.4
+registers over 30 ps, SS / FF       21 / 4            14 / 168
+mean insertion at SS / FF           335.0 / 214.7     323.2 / 208.6
+gates direct / through buffers      304 / 59          260 / 103
+==================================  ================  ================
+
+The skew at FF rises and 168 registers sit more than 30 ps from the mean at FF, against 4: the
+leaves now end on BUFx12s, whose delay scales differently from SS to FF than the ICGs' that
+drove them. The global-route balance reads SS only; its effect on FF has to be read at the next
+run's global route.
