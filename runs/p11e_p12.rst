@@ -137,7 +137,7 @@ mean insertion at SS / FF           335.0 / 214.7     323.2 / 208.6
 gates direct / through buffers      304 / 59          260 / 103
 ==================================  ================  ================
 
-The skew at FF rises and 168 registers sit more than 30 ps from the mean at FF, against 4: the
-leaves now end on BUFx12s, whose delay scales differently from SS to FF than the ICGs' that
-drove them. The global-route balance reads SS only; its effect on FF has to be read at the next
-run's global route.
+The skew at FF rises and 168 registers sit more than 30 ps from the mean at FF, against 4. The
+cause was not read leaf by leaf; the balance reads SS only, and more leaves now end on BUFx12s
+than on gates, whose delays need not scale alike from SS to FF. The next run's global route has to
+show what its balance leaves at FF.
