@@ -89,6 +89,48 @@ The fix for the slew misses is in the flow's repair, not in the ECO: every stage
 for the flow only; the SDC sets none), so that no repair buffer drives 70 to 123 loads over the
 lane buffers. It changes placement, and the next full run judges it.
 
+p12: 4981bef, make from an empty build folder
+=============================================
+
+``make route THREADS=10`` in a clean clone of 4981bef with an empty build folder, started at
+17:58; the Vt-swap ECO (c3114d1) was pulled into the clone at 19:35, before the run reached the
+ECO stage. Synthesis, floorplan and placement gave p11's figures exactly (64,126 cells after
+synthesis, 68,287 placed, setup -9.9 ps with ideal clocks), since their inputs had not changed.
+Stage databases written at 18:00 (synthesis), 18:14 (placement), 18:42 (tree), 20:00 (global
+route).
+
+Tree stage (the tree of trial p11c): setup at SS -57.9 ps before repair and -8.2 ps after it,
+hold +8.1 ps at SS and +6.6 ps at FF, register skew 56.2 ps at SS and 45.8 ps at FF, mean
+insertion 335.0 ps at SS; 4,841 hold cells.
+
+Global route, no overflow in the first route. Horizontal demand over the switch column's middle
+(``reports/demand.rpt``)::
+
+  band    M2 demand/free   M4 demand/free   M6 demand/free  overflow
+  4              599/857          380/804           47/602         0
+  3              752/857          422/803          185/603         0
+  2              741/856          697/803          359/602         0
+  1              840/857          510/804          176/603         0
+  0              584/857          341/803           87/602         0
+
+First global route: setup at SS -180.0 ps (TNS -71.5 ns), hold at FF -38.2 ps. The balance on
+global-route parasitics moved 8 late gates and put in 562 delay buffers over three passes (early
+leaves 728, 344, 276). After repair: setup at SS -33.0 ps (TNS -57.4 ps), at FF +208.7 ps; hold
++21.8 ps at SS and +9.0 ps at FF; 6,269 hold cells in all (HB4 4,839 from the tree stage). The
+clock after the stage (``reports/clock.rpt``)::
+
+  corner group             pins least_ps  mean_ps  most_ps  skew_ps off_mean_ps over_30.0
+  ss     registers        16969    339.2    357.4    384.6     45.3       27.1        0
+  ff     registers        16969    212.6    230.2    256.0     43.4       25.9        0
+
+The skew target of 50 ps is met at both corners on global-route parasitics, with no register
+more than 30 ps from the mean (p11: 71.1 and 57.3 ps, 45 and 20 registers). The worst setup path
+is an input port, ``ring_w_cw0_flit[16]`` to ``u_input_cw0.arrive_waited[0]`` (-33.0 ps), which
+runs through a hold cell of 151 ps (``hold24871``, HB4 in RVT) that hold repair put on the port's
+path; which other register that cell serves was not read.
+
+Detailed route started at 20:00 at 10 threads.
+
 p13t: trial, a tree with capped leaves
 ======================================
 
