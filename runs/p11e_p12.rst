@@ -129,7 +129,21 @@ is an input port, ``ring_w_cw0_flit[16]`` to ``u_input_cw0.arrive_waited[0]`` (-
 runs through a hold cell of 151 ps (``hold24871``, HB4 in RVT) that hold repair put on the port's
 path; which other register that cell serves was not read.
 
-Detailed route started at 20:00 at 10 threads.
+Detailed route, 20:00 to 22:52 (the router itself 2 h 26 min at 10 threads, peak 33.6 GB):
+0 violations after the router's iterations (30,721 after the first, 9,767 after the second, 127
+after the fifth), 987,042 um of wire, 1,054,176 vias; no antenna round. On the extraction after
+detailed route: setup at SS -73.2 ps (TNS -5.75 ns), hold +21.7 ps at SS and +2.5 ps at FF; 160
+data pins over the 320 ps slew limit (up to 358.4 ps). The worst paths are again the link lookup
+of the lane buffers (``u_buffer_cw0.lookup_entry[2]`` to ``u_buffer_cw0.second[20]``, -73.2 ps,
+and ``u_buffer_cw1.lookup_entry[1]`` to ``second[38]``, -61.3 ps). Clock, routed::
+
+  corner group             pins least_ps  mean_ps  most_ps  skew_ps off_mean_ps over_30.0
+  ss     registers        16969    317.5    339.0    372.7     55.2       33.8       28
+  ss     port_registers    8273    319.4    340.6    372.7     53.3       33.8       28
+  ff     registers        16969    199.6    219.3    248.3     48.6       28.9        0
+
+Detailed route added about 10 ps of skew at SS to global route's 45.3 ps (p11: 2 to 3 ps), and
+28 port registers end more than 30 ps from the mean at SS (p11: 24).
 
 p13t: trial, a tree with capped leaves
 ======================================
