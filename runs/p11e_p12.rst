@@ -145,6 +145,35 @@ and ``u_buffer_cw1.lookup_entry[1]`` to ``second[38]``, -61.3 ps). Clock, routed
 Detailed route added about 10 ps of skew at SS to global route's 45.3 ps (p11: 2 to 3 ps), and
 28 port registers end more than 30 ps from the mean at SS (p11: 24).
 
+Every mode at both corners after detailed route (``make mode_reports STAGE=route``, extracted
+parasitics, ps)::
+
+  route func ss setup_wns_ps -73.2 setup_tns_ps -5747.5 hold_wns_ps 21.7 hold_tns_ps 0.0
+  route func ff setup_wns_ps 202.2 setup_tns_ps 0.0 hold_wns_ps 2.5 hold_tns_ps 0.0
+  route shift ss setup_wns_ps 3926.8 setup_tns_ps 0.0 hold_wns_ps 29.4 hold_tns_ps 0.0
+  route shift ff setup_wns_ps 4215.3 setup_tns_ps 0.0 hold_wns_ps 10.3 hold_tns_ps 0.0
+
+ECO (the Vt-swap stage of c3114d1), 22:53 to 23:10 at one thread for its swaps::
+
+  routed   ss wns_ps -73.2 tns_ps -5747.5 whs_ps 21.7 ths_ps 0.0
+  routed   ff wns_ps 202.2 tns_ps 0.0 whs_ps 2.5 ths_ps 0.0
+  routed setup 365 hold 0 slew 160 capacitance 0
+  round 1 setup: 1848 swaps kept, 0 undone
+  round1   ss wns_ps -10.3 tns_ps -21.6 whs_ps 21.7 ths_ps 0.0
+  round 1 hold: 4 swaps kept, 0 undone
+  round1   ff wns_ps 209.0 tns_ps 0.0 whs_ps 5.2 ths_ps 0.0
+  round 1 slew: 1 swaps kept, 0 undone
+  round2   ss wns_ps -5.0 tns_ps -5.0 whs_ps 21.7 ths_ps 0.0
+  round3   ss wns_ps -4.3 tns_ps -4.3 whs_ps 21.7 ths_ps 0.0
+  vt_swapped_cells 1885 L->SL 1873 R->L 8 L->R 4
+  eco      ss wns_ps -4.3 tns_ps -4.3 whs_ps 21.7 ths_ps 0.0
+  eco      ff wns_ps 209.0 tns_ps 0.0 whs_ps 5.2 ths_ps 0.0
+  eco setup 1 hold 0 slew 146 capacitance 0
+
+The ECO took setup from -73.2 ps on 365 endpoints to -4.3 ps on one, and hold at FF from +2.5
+to +5.2 ps, in 17 minutes and without a wire changed. 146 slew pins remain: the fanout limit
+that splits their nets came into the flow after p12's placement.
+
 p13t: trial, a tree with capped leaves
 ======================================
 
