@@ -230,6 +230,18 @@ empty until routing is reached.
      - 78,148
      - not read
      - `p11e_p12.rst`
+   * - p12
+     - 4981bef, ECO of c3114d1
+     - final stage; views and signoff's full run under way; signoff --only slack,electrical on
+       the ECO's database
+     - -4.3 after the ECO (signoff, 1 endpoint); -73.2 after detailed route
+     - -0.004
+     - +5.2 (signoff, every hold item passes)
+     - 0
+     - 0 (router)
+     - 78,622
+     - 12,676
+     - `p11e_p12.rst`
 
 The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``

@@ -174,6 +174,23 @@ The ECO took setup from -73.2 ps on 365 endpoints to -4.3 ps on one, and hold at
 to +5.2 ps, in 17 minutes and without a wire changed. 146 slew pins remain: the fanout limit
 that splits their nets came into the flow after p12's placement.
 
+signoff's ``slack`` and ``electrical`` checks on p12's ECO database (``signoff run -j 4 --only
+slack,electrical -D final_db=.../eco/ringstop.odb``, 11 minutes)::
+
+  FAIL  electrical   7 of 13 items passed, 637 s
+        fail slew/func/SS: 117 pins over; worst _069729_/A1 0.338 ns (at most 0.32)
+        fail slew/func/TT: 55 pins over; worst _100036_/A1 0.3359 ns (at most 0.32)
+        fail slew/func/FF: 90 pins over; worst _100036_/A1 0.3555 ns (at most 0.32)
+        (shift: the same pins)
+  FAIL  slack        35 of 36 items passed, 639 s
+        fail setup/func/SS: -0.00434 ns (at least 0), u_buffer_cw1.queued[0]/QN to
+             u_allocator.lock_valid[0][5]/D; 1 of 35899 endpoints miss, by 0.00434 ns in all
+  figures: period_ns=1 setup_slack_ns=-0.00434 hold_slack_ns=0.005177
+
+Every hold item passes (+5.2 ps). Final stage, 23:10 to 23:22: 78,622 cells, 58.7% utilization,
+GDS 152,544,648 bytes. The views and signoff's full run followed in ``make signoff THREADS=12``;
+they had not ended when this record was written.
+
 p13t: trial, a tree with capped leaves
 ======================================
 
