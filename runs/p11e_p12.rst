@@ -243,3 +243,30 @@ The skew at FF rises and 168 registers sit more than 30 ps from the mean at FF, 
 cause was not read leaf by leaf; the balance reads SS only, and more leaves now end on BUFx12s
 than on gates, whose delays need not scale alike from SS to FF. The next run's global route has to
 show what its balance leaves at FF.
+
+The global-route stage of 787bc88 on this trial's tree (4 threads, p12's placement, so without
+the fanout limit at placement; the stage's own repair works to it): no overflow after the
+router's extra iterations, setup at SS -124.2 ps after the first route. The balance moved 4 of 5
+late gates and put in 717 delay buffers over four passes (early leaves 828, 405, 360, 357). The
+two setup rounds reached -40.7 and then +0.7 ps; after hold repair setup was -41.2 ps (TNS -224
+ps), on the link lookup of a lane buffer (``u_buffer_ccw1.lookup_entry[2]`` to ``second[19]``),
+with hold +10.8 ps at SS and +5.3 ps at FF. Clock after the stage (``reports/clock.rpt``)::
+
+  corner group             pins least_ps  mean_ps  most_ps  skew_ps off_mean_ps over_30.0
+  ss     registers        16969    327.3    346.3    382.2     54.9       35.9        5
+  ff     registers        16969    208.5    224.7    260.0     51.5       35.3        5
+
+Demand over the switch column's middle, overflow 0 in every band::
+
+  band    M2 demand/free   M4 demand/free   M6 demand/free  overflow
+  4              592/857          361/804           54/602         0
+  3              757/857          430/803          190/603         0
+  2              766/856          695/803          366/602         0
+  1              855/857          523/804          179/603         0
+  0              640/857          363/803           70/602         0
+
+Against p12's global route (45.3 / 43.4 ps, no register beyond 30 ps) the skew is 9.6 and 8.1 ps
+worse: 357 leaves stayed early after the last pass, whose gaps (under about 18 ps) the damped
+count no longer reaches with one buffer of about 21 ps. Band 1's M2 is at 855 of 857 tracks. The
+next run has to weigh the clock-pin slew that this tree fixes against the skew it gives up; a
+balance buffer smaller than BUFx4 for the last few picoseconds is one way to close the gaps.
