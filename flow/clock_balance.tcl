@@ -401,6 +401,11 @@ namespace eval clock_balance {
       foreach {driver_input gap net arrival sinks} $gaps {
         if {$stay_within_tolerance} {
           set count [expr {int(floor(($damping * $gap + $tolerance_ps) / $unit_ps))}]
+          if {$count == 0 && $gap + $tolerance_ps >= $unit_ps} {
+            # A gap that one buffer closes within the tolerance gets it undamped: damped, gaps up
+            # to about 18 ps were left, 357 leaves on the global route of trial p13t
+            set count 1
+          }
         } else {
           set count [expr {int(floor($gap / $unit_ps + 0.5))}]
         }
