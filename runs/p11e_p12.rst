@@ -270,3 +270,13 @@ worse: 357 leaves stayed early after the last pass, whose gaps (under about 18 p
 count no longer reaches with one buffer of about 21 ps. Band 1's M2 is at 855 of 857 tracks. The
 next run has to weigh the clock-pin slew that this tree fixes against the skew it gives up; a
 balance buffer smaller than BUFx4 for the last few picoseconds is one way to close the gaps.
+
+p13t2: trial, one undamped buffer for small gaps
+================================================
+
+The tree stage of 003faf5 on p12's placed database (3 threads): where one buffer closes a gap
+within the tolerance, the leaf gets it undamped. Early leaves after the passes 54 (p13t: 86),
+late 184 (160); after repair setup at SS -14.7 ps (TNS -94.8 ps; p13t -8.2 / -74.7), hold +14.7
+ps at SS and +7.7 ps at FF, register skew 54.7 ps at SS and 49.4 ps at FF (as p13t), 161
+registers beyond 30 ps at FF (168), mean insertion 324.0 ps at SS. The change is aimed at the
+global-route balance, whose trial on this tree was started after this record's last full entry.
