@@ -232,8 +232,8 @@ empty until routing is reached.
      - `p11e_p12.rst`
    * - p12
      - 4981bef, ECO of c3114d1
-     - final stage; views and signoff's full run under way; signoff --only slack,electrical on
-       the ECO's database
+     - signoff's full run: FAIL on slack (-4.3 ps, 1 endpoint), clocks (clock-pin slew at TT),
+       electrical (slew); 25 checks and the own checks pass
      - -4.3 after the ECO (signoff, 1 endpoint); -73.2 after detailed route
      - -0.004
      - +5.2 (signoff, every hold item passes)
