@@ -188,7 +188,24 @@ slack,electrical -D final_db=.../eco/ringstop.odb``, 11 minutes)::
   figures: period_ns=1 setup_slack_ns=-0.00434 hold_slack_ns=0.005177
 
 Every hold item passes (+5.2 ps). Final stage, 23:10 to 23:22: 78,622 cells, 58.7% utilization,
-GDS 152,544,648 bytes. Views, 23:22 to 23:32, with the abutment check passing on their LEF.
+GDS 152,544,648 bytes. Views, 23:22 to 23:32, one OpenROAD session a corner, with the abutment
+check passing on their LEF::
+
+  ringstop.gds           152,544,648 bytes
+  ringstop.lef               652,174
+  ringstop_pins.txt          402,507
+  ringstop.v              10,914,216
+  ringstop_func_ss.lib     3,272,119
+  ringstop_func_ff.lib     3,269,537
+  ringstop_ss.spef       186,933,215   (one extraction, copied for both corners)
+  ringstop_ff.spef       186,933,215
+  ringstop_func.sdc        1,756,642
+  ringstop_shift.sdc       1,662,418
+
+  func ss wns_ps -4.3 tns_ps -4.3 whs_ps 21.7 ths_ps 0.0 clock_mean_ps 339.0 port_arcs_through_macro no
+  func ff wns_ps 204.5 tns_ps 0.0 whs_ps 5.2 ths_ps 0.0 clock_mean_ps 219.3 port_arcs_through_macro no
+
+``runs/p12_routed.png`` is drawn from this GDS by ``scripts/routed_picture.py``.
 
 signoff's full run (``make signoff THREADS=12``, 23:32 to 01:05, no pending list in the clone)::
 
