@@ -319,8 +319,8 @@ macro in the trial on the placed database, so they do not rest on the macros' vi
    * - figure
      - state
    * - clock latency at SS and FF
-     - 341.3 ps at SS and 221.0 ps at FF in the views of run p11 (``clock_mean_ps``), which is not
-       signed off
+     - 339.0 ps at SS and 219.3 ps at FF in the views of run p12 (``clock_mean_ps``), the best
+       run, which is not signed off; 341.3 and 221.0 ps in run p11's
    * - port registers within 30 ps of the mean
      - not met after detailed route in run p11 (24 beyond it at SS, none at FF), to be measured
        at the final run
@@ -346,7 +346,8 @@ The block is not signed off. The rows of ``signoff/pending``, with what each mea
      - what it means for the chip
    * - setup at SS
      - -75.9 ps on 422 endpoints inside the block (lane-buffer link lookup); -7.9 ps on one
-       endpoint after the Vt-swap ECO on the same routed database (trial p11e)
+       endpoint after the Vt-swap ECO on the same routed database (trial p11e); run p12: -4.3 ps
+       on one endpoint inside the block
      - inside the block only: no port arc misses its budget. The clock must not be planned above
        1.0 GHz at SS on these views.
    * - hold at FF and TT
@@ -355,7 +356,8 @@ The block is not signed off. The rows of ``signoff/pending``, with what each mea
      - an input arc of the west ring edge: the neighbour's output must not arrive earlier than
        the budget assumes until a full run closes it
    * - clock-pin slew at TT
-     - up to 110.9 ps on 2,327 of 16,969 register pins, against 60 ps
+     - up to 110.9 ps on 2,327 of 16,969 register pins, against 60 ps; run p12: up to 163.6 ps
+       on 1,155 pins
      - inside the block; it widens the registers' setup and hold windows and is part of the
        setup and hold figures of the views
    * - data-pin slew
