@@ -321,3 +321,10 @@ late 184 (160); after repair setup at SS -14.7 ps (TNS -94.8 ps; p13t -8.2 / -74
 ps at SS and +7.7 ps at FF, register skew 54.7 ps at SS and 49.4 ps at FF (as p13t), 161
 registers beyond 30 ps at FF (168), mean insertion 324.0 ps at SS. The change is aimed at the
 global-route balance, whose trial on this tree was started after this record's last full entry.
+
+Its global-route balance (same trial, 3 threads, stopped after the balance): early leaves after
+the passes fell from 357 to 181, but the skew stayed where p13t had it, 54.6 ps at SS and 51.1 ps
+at FF (p13t: 54.9 and 51.5; p12: 45.3 and 43.4), with the same 5 registers more than 30 ps from
+the mean at each corner. The skew is set by late registers (most 378.5 ps at SS against a mean of
+342.2), which no delay buffer fixes; they were not read by name. Setup on global-route parasitics
+after the balance: -175.7 ps before repair.
