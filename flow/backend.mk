@@ -46,9 +46,17 @@ export DETAILED_ROUTE_ITERATIONS ?= 64
 # also times hold at TT, which the flow does not.
 export ECO_SETUP_MARGIN_PS  ?= 2
 export ECO_HOLD_MARGIN_PS   ?= 5
-export ECO_ROUNDS           ?= 3
+# Rounds until one keeps no swap: p12's third round still kept 2 swaps (-5.0 to -4.3 ps), and one
+# more round on its ECO database took setup to +1.7 ps (trial p12s)
+export ECO_ROUNDS           ?= 6
 # A cell is swapped only where its slack in the other check exceeds that check's margin by this
 export ECO_SWAP_HEADROOM_PS ?= 10
+# Useful skew: the delay that one flavour step of a clock buffer is taken to add at SS, the most
+# that a register on a port path may then lie after the registers' mean (signoff's clocks check
+# holds them to 5% of the period, 50 ps at 1.0 GHz), and the most registers below a buffer
+export ECO_SKEW_STEP_PS     ?= 6
+export ECO_SKEW_PORT_PS     ?= 40
+export ECO_SKEW_MAX_SINKS   ?= 64
 
 # Final layout
 # Only filler cells go in after routing: decap cells placed over routed M1 can break spacing.
@@ -71,7 +79,7 @@ GROUTE_INPUTS  = $(CTS_DB) $(BACKEND_COMMON) flow/groute.tcl flow/route_layers.t
                  scripts/clock_report.tcl \
                  scripts/route_demand.tcl
 ROUTE_INPUTS   = $(GROUTE_DB) $(BACKEND_COMMON) flow/droute.tcl flow/route_layers.tcl scripts/clock_report.tcl
-ECO_INPUTS     = $(ROUTE_DB) $(BUILD)/route/$(DESIGN).spef $(BACKEND_COMMON) flow/eco.tcl
+ECO_INPUTS     = $(ROUTE_DB) $(BUILD)/route/$(DESIGN).spef $(BACKEND_COMMON) flow/eco.tcl scripts/clock_report.tcl
 FINAL_INPUTS   = $(ECO_DB) $(BACKEND_COMMON) flow/final.tcl
 
 RUN_OPENROAD = SDC=constraints/func.sdc $(OPENROAD) -no_init -exit

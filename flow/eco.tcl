@@ -7,6 +7,7 @@
 set input_db $::env(BUILD)/route/$::env(DESIGN).odb
 set ::clock_tree_built 1
 source flow/setup.tcl
+source scripts/clock_report.tcl
 set eco_dir $::env(BUILD)/eco
 set reports $eco_dir/reports
 file mkdir $reports
@@ -275,10 +276,251 @@ proc slew_round {} {
   return $result
 }
 
+# Useful skew: where a setup path still fails, a clock buffer on its capturing register's branch
+# that the launching register does not share goes one flavour slower, which moves the capture
+# edge later by a few picoseconds. Every tree buffer is in SLVT, so the launch side has no
+# faster flavour to take. Only a buffer that drives other clock cells, not register pins, is a
+# candidate, so that no register's clock-pin slew changes with its drive; and only where every
+# register, gate and macro below it has one step to spare over the margins: in the setup slack of
+# the paths it launches (which lose what the capture side gains), in the hold slack of the paths
+# it captures, and, for registers on port paths, in its arrival, which stays within
+# ECO_SKEW_PORT_PS after the registers' mean that the port budgets count from. After the swaps
+# the same is read again without the step, and a swap is undone where a margin is missed. The
+# worst paths of run p12 lost 45 to 74 ps to the difference between their launch and capture
+# branches; the one left after its ECO (-4.3 ps) had 15.1 ps of hold slack below its capture
+# buffers, which a 10 ps headroom on top of the step would have refused.
+set skew_step $::env(ECO_SKEW_STEP_PS)
+set skew_port $::env(ECO_SKEW_PORT_PS)
+set skew_sinks $::env(ECO_SKEW_MAX_SINKS)
+set pass_through {^(BUF|INV|CKINV|HB)}
+set register_masters {^(DFF|SDF|DHL|DLL)}
+
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp $::pass_through $master]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $iterm
+      }
+    }
+    return NULL
+  }
+  set iterm [$inst findITerm CLK]
+  return [expr {$iterm eq "" ? "NULL" : $iterm}]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The clock cells from a register up to the clock port, nearest first
+proc clock_chain {inst} {
+  set chain {}
+  set iterm [clock_input $inst]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[lsearch -exact $chain $cell] >= 0} {
+      error "eco: clock loop at [$cell getName]"
+    }
+    lappend chain $cell
+    set iterm [clock_input $cell]
+  }
+  return $chain
+}
+
+# Every register, gate and macro below a clock cell, and whether a register pin hangs on the
+# cell's own output
+proc clock_sinks {inst} {
+  set sinks {}
+  set direct 0
+  set nets [list [[output_iterm $inst] getNet]]
+  set first 1
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp $::pass_through $master]} {
+        set out [output_iterm $load]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+        continue
+      }
+      if {$first && ![string match ICG* $master]} {
+        set direct 1
+      }
+      lappend sinks $load
+      if {[string match ICG* $master]} {
+        set out [output_iterm $load]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+    set first 0
+  }
+  return [list $sinks $direct]
+}
+
+proc pins_slack {inst direction which} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects [sta_inst $inst] -filter "direction == $direction"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin $which]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Registers on port paths, and the registers' mean arrival at each corner
+set port_registers {}
+set skew_mean {}
+proc measure_ports {} {
+  set measured [clock_report::measure]
+  foreach pin [dict get [clock_report::sinks] port_registers] {
+    dict set ::port_registers [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  foreach corner {ss ff} {
+    dict set ::skew_mean $corner [clock_report::mean [dict values [clock_report::group_times $measured registers $corner]]]
+  }
+}
+
+# Whether the sinks below a clock cell keep their headroom: the setup check reads the launched
+# paths in func mode, the hold check the captured ones with scan_en free, and the port check the
+# arrival of port registers; with a step, as it would be after one more step
+proc sinks_keep {sinks which step} {
+  foreach sink $sinks {
+    switch $which {
+      setup {
+        if {[pins_slack $sink output slack_max] < $::setup_margin + $step} {
+          return 0
+        }
+      }
+      hold {
+        if {[pins_slack $sink input slack_min] < $::hold_margin + $step} {
+          return 0
+        }
+      }
+      port {
+        set name [$sink getName]
+        if {[dict exists $::port_registers $name]} {
+          set arrivals [clock_report::arrivals [dict get $::port_registers $name]]
+          foreach corner {ss ff} {
+            if {[dict get $arrivals $corner] + $step > [dict get $::skew_mean $corner] + $::skew_port} {
+              return 0
+            }
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+proc skew_round {} {
+  if {![dict size $::skew_mean]} {
+    measure_ports
+  }
+  set chosen {}
+  set subtrees {}
+  foreach entry [failing_paths max ss $::setup_margin] {
+    lassign $entry end_name cells end_inst
+    if {$end_inst eq "" || ![regexp $::register_masters [[$end_inst getMaster] getName]]} {
+      continue
+    }
+    # The launching register is the one register among the path's cells
+    set launch {}
+    foreach inst $cells {
+      if {[regexp $::register_masters [[$inst getMaster] getName]]} {
+        set launch [clock_chain $inst]
+      }
+    }
+    set lacking [expr {$::setup_margin - [end_slack $end_name slack_max]}]
+    set wanted [expr {max(1, int(ceil($lacking / $::skew_step)))}]
+    foreach inst [clock_chain $end_inst] {
+      if {$wanted == 0} {
+        break
+      }
+      if {[lsearch -exact $launch $inst] >= 0} {
+        break
+      }
+      if {[dict exists $chosen $inst]} {
+        incr wanted -1
+        continue
+      }
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || [flavour_step $inst -1] eq ""} {
+        continue
+      }
+      if {![dict exists $subtrees $inst]} {
+        dict set subtrees $inst [clock_sinks $inst]
+      }
+      lassign [dict get $subtrees $inst] sinks direct
+      if {$direct || [llength $sinks] > $::skew_sinks} {
+        continue
+      }
+      if {[sinks_keep $sinks setup $::skew_step] &&
+          [sinks_keep $sinks port $::skew_step]} {
+        dict set chosen $inst 1
+        incr wanted -1
+      }
+    }
+  }
+  # The hold check of every candidate in one timing of its own, since each change of the case
+  # analysis times the whole block again
+  hold_free
+  foreach inst [dict keys $chosen] {
+    if {![sinks_keep [lindex [dict get $subtrees $inst] 0] hold $::skew_step]} {
+      dict unset chosen $inst
+    }
+  }
+  hold_func
+  set done [swap_all [dict keys $chosen] -1]
+  # Undo where a sink below a swapped buffer now misses a margin
+  set undone 0
+  foreach which {setup hold port} {
+    if {$which eq "hold"} {
+      hold_free
+    }
+    worst_slack -max
+    dict for {inst old} $done {
+      if {![sinks_keep [lindex [dict get $subtrees $inst] 0] $which 0]} {
+        unswap $inst $old
+        dict unset done $inst
+        incr undone
+      }
+    }
+    if {$which eq "hold"} {
+      hold_func
+    }
+  }
+  return [list [dict size $done] $undone]
+}
+
 timing_summary routed
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set kept 0
-  foreach kind {setup hold slew} {
+  foreach kind {setup skew hold slew} {
     lassign [${kind}_round] swapped undone
     puts $summary "round $round $kind: $swapped swaps kept, $undone undone"
     incr kept $swapped
