@@ -278,17 +278,15 @@ proc slew_round {} {
 
 # Useful skew: where a setup path still fails, a clock buffer on its capturing register's branch
 # that the launching register does not share goes one flavour slower, which moves the capture
-# edge later by a few picoseconds. Every tree buffer is in SLVT, so the launch side has no
-# faster flavour to take. Only a buffer that drives other clock cells, not register pins, is a
-# candidate, so that no register's clock-pin slew changes with its drive; and only where every
-# register, gate and macro below it has one step to spare over the margins: in the setup slack of
-# the paths it launches (which lose what the capture side gains), in the hold slack of the paths
-# it captures, and, for registers on port paths, in its arrival, which stays within
-# ECO_SKEW_PORT_PS after the registers' mean that the port budgets count from. After the swaps
-# the same is read again without the step, and a swap is undone where a margin is missed. The
-# worst paths of run p12 lost 45 to 74 ps to the difference between their launch and capture
-# branches; the one left after its ECO (-4.3 ps) had 15.1 ps of hold slack below its capture
-# buffers, which a 10 ps headroom on top of the step would have refused.
+# edge later by a few picoseconds; and where the endpoint still lacks steps, a buffer on the
+# launching branch that the capturing one does not share goes one flavour faster, if it has a
+# faster flavour (an SLVT buffer has none). Only a buffer that drives other clock cells, not
+# register pins, is a candidate, so that no register's clock-pin slew changes with its drive; and
+# only where every register, gate and macro below it has one step to spare over the margins
+# (``sinks_keep``). After the swaps the same is read again without the step, and a swap is undone
+# where a margin is missed. The worst paths of run p12 lost 45 to 74 ps to the difference between
+# their launch and capture branches; the one left after its ECO (-4.3 ps) had 15.1 ps of hold
+# slack below its capture buffers, which a 10 ps headroom on top of the step would have refused.
 set skew_step $::env(ECO_SKEW_STEP_PS)
 set skew_port $::env(ECO_SKEW_PORT_PS)
 set skew_sinks $::env(ECO_SKEW_MAX_SINKS)
@@ -406,19 +404,23 @@ proc measure_ports {} {
   }
 }
 
-# Whether the sinks below a clock cell keep their headroom: the setup check reads the launched
-# paths in func mode, the hold check the captured ones with scan_en free, and the port check the
-# arrival of port registers; with a step, as it would be after one more step
-proc sinks_keep {sinks which step} {
+# Whether the sinks below a clock cell keep their margins if the cell moves their clock by a step,
+# later (direction -1, a slower flavour) or earlier (+1). A later clock costs the paths that the
+# sinks launch setup slack and the paths they capture hold slack; an earlier one the reverse. The
+# setup check reads func mode, the hold check is read with scan_en free, and registers on port
+# paths must stay within ECO_SKEW_PORT_PS of the registers' mean at SS and FF.
+proc sinks_keep {sinks which direction step} {
   foreach sink $sinks {
     switch $which {
       setup {
-        if {[pins_slack $sink output slack_max] < $::setup_margin + $step} {
+        set side [expr {$direction < 0 ? "output" : "input"}]
+        if {[pins_slack $sink $side slack_max] < $::setup_margin + $step} {
           return 0
         }
       }
       hold {
-        if {[pins_slack $sink input slack_min] < $::hold_margin + $step} {
+        set side [expr {$direction < 0 ? "input" : "output"}]
+        if {[pins_slack $sink $side slack_min] < $::hold_margin + $step} {
           return 0
         }
       }
@@ -427,7 +429,8 @@ proc sinks_keep {sinks which step} {
         if {[dict exists $::port_registers $name]} {
           set arrivals [clock_report::arrivals [dict get $::port_registers $name]]
           foreach corner {ss ff} {
-            if {[dict get $arrivals $corner] + $step > [dict get $::skew_mean $corner] + $::skew_port} {
+            set off [expr {[dict get $arrivals $corner] - [dict get $::skew_mean $corner] - $direction * $step}]
+            if {abs($off) > $::skew_port && $off * $direction < 0} {
               return 0
             }
           }
@@ -438,17 +441,54 @@ proc sinks_keep {sinks which step} {
   return 1
 }
 
+# Candidates on one side of a failing path: the cells of the branch, nearest the register first,
+# up to the first that the other branch shares, that can take a step in the direction, until the
+# endpoint has as many steps as it lacks. Fills chosen (cell -> direction) and subtrees; returns
+# the steps still wanted.
+proc skew_candidates {chain other direction wanted chosen_name subtrees_name} {
+  upvar 1 $chosen_name chosen $subtrees_name subtrees
+  foreach inst $chain {
+    if {$wanted <= 0 || [lsearch -exact $other $inst] >= 0} {
+      break
+    }
+    if {[dict exists $chosen $inst]} {
+      if {[dict get $chosen $inst] == $direction} {
+        incr wanted -1
+      }
+      continue
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [flavour_step $inst $direction] eq ""} {
+      continue
+    }
+    if {![dict exists $subtrees $inst]} {
+      dict set subtrees $inst [clock_sinks $inst]
+    }
+    lassign [dict get $subtrees $inst] sinks direct
+    if {$direct || [llength $sinks] > $::skew_sinks} {
+      continue
+    }
+    if {[sinks_keep $sinks setup $direction $::skew_step] &&
+        [sinks_keep $sinks port $direction $::skew_step]} {
+      dict set chosen $inst $direction
+      incr wanted -1
+    }
+  }
+  return $wanted
+}
+
 proc skew_round {} {
   if {![dict size $::skew_mean]} {
     measure_ports
   }
   set chosen {}
   set subtrees {}
+  set endpoints 0
   foreach entry [failing_paths max ss $::setup_margin] {
     lassign $entry end_name cells end_inst
     if {$end_inst eq "" || ![regexp $::register_masters [[$end_inst getMaster] getName]]} {
       continue
     }
+    incr endpoints
     # The launching register is the one register among the path's cells
     set launch {}
     foreach inst $cells {
@@ -456,46 +496,27 @@ proc skew_round {} {
         set launch [clock_chain $inst]
       }
     }
+    set capture [clock_chain $end_inst]
     set lacking [expr {$::setup_margin - [end_slack $end_name slack_max]}]
     set wanted [expr {max(1, int(ceil($lacking / $::skew_step)))}]
-    foreach inst [clock_chain $end_inst] {
-      if {$wanted == 0} {
-        break
-      }
-      if {[lsearch -exact $launch $inst] >= 0} {
-        break
-      }
-      if {[dict exists $chosen $inst]} {
-        incr wanted -1
-        continue
-      }
-      if {![regexp {^BUF} [[$inst getMaster] getName]] || [flavour_step $inst -1] eq ""} {
-        continue
-      }
-      if {![dict exists $subtrees $inst]} {
-        dict set subtrees $inst [clock_sinks $inst]
-      }
-      lassign [dict get $subtrees $inst] sinks direct
-      if {$direct || [llength $sinks] > $::skew_sinks} {
-        continue
-      }
-      if {[sinks_keep $sinks setup $::skew_step] &&
-          [sinks_keep $sinks port $::skew_step]} {
-        dict set chosen $inst 1
-        incr wanted -1
-      }
-    }
+    set wanted [skew_candidates $capture $launch -1 $wanted chosen subtrees]
+    skew_candidates $launch $capture 1 $wanted chosen subtrees
   }
   # The hold check of every candidate in one timing of its own, since each change of the case
   # analysis times the whole block again
+  set candidates [dict size $chosen]
   hold_free
-  foreach inst [dict keys $chosen] {
-    if {![sinks_keep [lindex [dict get $subtrees $inst] 0] hold $::skew_step]} {
+  dict for {inst direction} $chosen {
+    if {![sinks_keep [lindex [dict get $subtrees $inst] 0] hold $direction $::skew_step]} {
       dict unset chosen $inst
     }
   }
   hold_func
-  set done [swap_all [dict keys $chosen] -1]
+  set done {}
+  foreach direction {-1 1} {
+    set cells [dict keys [dict filter $chosen value $direction]]
+    set done [dict merge $done [swap_all $cells $direction]]
+  }
   # Undo where a sink below a swapped buffer now misses a margin
   set undone 0
   foreach which {setup hold port} {
@@ -504,7 +525,7 @@ proc skew_round {} {
     }
     worst_slack -max
     dict for {inst old} $done {
-      if {![sinks_keep [lindex [dict get $subtrees $inst] 0] $which 0]} {
+      if {![sinks_keep [lindex [dict get $subtrees $inst] 0] $which [dict get $chosen $inst] 0]} {
         unswap $inst $old
         dict unset done $inst
         incr undone
@@ -514,6 +535,16 @@ proc skew_round {} {
       hold_func
     }
   }
+  set later [llength [dict keys [dict filter $chosen value -1]]]
+  set earlier [llength [dict keys [dict filter $chosen value 1]]]
+  set kept_later 0
+  foreach inst [dict keys $done] {
+    if {[dict get $chosen $inst] < 0} {
+      incr kept_later
+    }
+  }
+  puts $::summary [format "skew: %d register endpoints, %d candidates, %d after the hold check (%d later, %d earlier), %d kept later, %d kept earlier" \
+    $endpoints $candidates [dict size $chosen] $later $earlier $kept_later [expr {[dict size $done] - $kept_later}]]
   return [list [dict size $done] $undone]
 }
 

@@ -1,0 +1,124 @@
+======================================================
+Trial p12s and run p13: useful skew in the ECO, a full run
+======================================================
+
+p12s: trial, a useful-skew round in the ECO
+===========================================
+
+The two paths that decided p12 lost their slack to the clock, not to their logic:
+
+- after detailed route, ``u_buffer_cw0.lookup_entry[2]`` to ``u_buffer_cw0.second[20]``
+  (-73.2 ps): launch clock at 389.2 ps (four balance buffers after ``clkbuf_leaf_136_clk``),
+  capture clock at 315.7 ps, 73.6 ps apart before 12.5 ps of reconvergence pessimism;
+- after the ECO, ``u_buffer_cw1.queued[0]`` to ``u_allocator.lock_valid[0][5]`` (-4.3 ps): launch
+  at 359.0 ps, capture at 314.0 ps, 45 ps apart.
+
+Every buffer of the tree is SLVT, so the ECO cannot make a launch earlier; it can make a capture
+later by taking a clock buffer one flavour slower. The SS Liberty gives a BUFx4 23.5, 27.7 and
+35.2 ps in SLVT, LVT and RVT (10 ps input slew, 2.9 fF), so each step adds 4 to 8 ps.
+
+The round (``skew_round`` in ``flow/eco.tcl``, 5d25c56): for each endpoint still failing setup at
+SS, the clock cells of the capturing register's branch, nearest first, up to the first one that the
+launching register shares; a cell is taken only if it is a buffer that drives clock cells, not
+register pins (so no register's clock-pin slew moves with it), with at most 64 sinks below it, and
+if every register, gate and macro below it has one step (``ECO_SKEW_STEP_PS``, 6 ps) to spare over
+the setup margin on the paths it launches, over the hold margin on the paths it captures (scan_en
+free), and, for registers on port paths, under the registers' mean plus ``ECO_SKEW_PORT_PS``
+(40 ps; signoff holds them to 5% of the period). One cell for each step the endpoint lacks. After
+the swaps the same is read again without the step, and swaps are undone where a margin is missed.
+
+A first form read the hold slack of each candidate with scan_en freed and held again around it;
+each change of the case analysis timed the whole block again, and it had not finished the first
+round after 16 minutes on p12's routed database; it was stopped. A second form took no cell: a
+scratch script listed the capture branch of the one failing endpoint of p12's ECO database, and
+the capture leaf's registers had 15.1 ps of hold slack, under the 21 ps that the step plus the
+10 ps swap headroom asked for; the launching register was also taken from the wrong end of the
+path's cell list (the list runs from the endpoint). The committed form reads every hold slack in
+one timing and asks for the step alone.
+
+The trial ran the ECO stage of 5d25c56 at two threads with p12's ECO database and its extraction
+as its input (``reports/summary.rpt``, ps)::
+
+  routed   ss wns_ps -4.3 tns_ps -4.3 whs_ps 21.7 ths_ps 0.0
+  routed   ff wns_ps 209.0 tns_ps 0.0 whs_ps 5.2 ths_ps 0.0
+  round 1 setup: 6 swaps kept, 0 undone
+  round1   ss wns_ps 1.7 tns_ps 0.0 whs_ps 21.7 ths_ps 0.0
+  round 1 skew: 1 swaps kept, 0 undone
+  round1   ss wns_ps 2.3 tns_ps 0.0 whs_ps 21.7 ths_ps 0.0
+  round 2 setup: 0 swaps kept, 0 undone
+
+A fourth setup round alone took p12's last endpoint from -4.3 to +1.7 ps: p12's ECO had stopped
+after its third round while that round still kept 2 swaps. The ECO now runs until a round keeps
+nothing, at most six (``ECO_ROUNDS``). The skew round then took the endpoints under the 2 ps
+margin to +2.3 ps with one swap. This database had a single failing endpoint, so the trial shows
+the round working, not what it gains on a routed database with hundreds; run p13 is the first.
+
+The round then also takes the launching branch, one flavour faster, where the capture side leaves
+steps wanting. The tree's buffers are all SLVT and have no faster flavour, so a scratch copy of
+p12's ECO database had its 2,501 BUFx4 balance buffers put in LVT (by ``swapMaster``, with p12's
+extraction kept) to try it, and the ECO of the working tree ran on it with a setup margin of 30 ps
+in place of 2 ps, so that the skew round had endpoints left after the setup round. On that copy
+(setup -8.2 ps, hold -0.0 ps at FF, from the slower balance buffers), the setup round took setup
+to +8.2 ps (825 swaps), and the skew round::
+
+  skew: 60 register endpoints, 65 candidates, 49 after the hold check (43 later, 6 earlier),
+        42 kept later, 6 kept earlier
+  round 1 skew: 48 swaps kept, 1 undone
+  round1   ss wns_ps 8.9 tns_ps 0.0 whs_ps 8.2 ths_ps 0.0
+
+So both sides swap and the undo step works; with every path near the margin, the round moved the
+worst endpoint by 0.7 ps only. That copy is not a design state and nothing else was read from it.
+
+p13: make from an empty build folder
+====================================
+
+``make place THREADS=12`` and then ``make signoff THREADS=12`` in a clean clone of ff9750d with
+an empty build folder, started at 01:47. It is the first full run with the tree of 787bc88 and
+003faf5 (gates of at most 32 flops, cluster buffers of at most 24, a BUFx12 taking each shared
+leaf off its net, the damped balance) and with repair working to a fanout limit of 48. The ECO
+stage of 5d25c56 (the useful-skew round) was pulled into the clone while detailed route ran,
+before the run reached the ECO stage. Stage databases written at 01:48 (floorplan), 01:56
+(placement), 02:19 (tree), 03:20 (global route).
+
+Placement, ideal clocks: setup at SS -10.5 ps before repair and -0.3 ps after it (p12: +1.5 and
+-9.9 ps), 68,311 cells (p12 68,287), 11,273.9 um2 of cells, 54.0% utilization. By stage
+(``reports/summary.rpt``)::
+
+  stage          slack_ps  startpoint -> endpoint
+  allocation         25.9  u_buffer_cw1.queued[0]/QN -> u_allocator.grant_reg_source[2]/D
+  read_address      519.2  u_buffer_cw0.read_address[2]/QN -> u_buffer_cw0.gen_slice[3].u_sram.u_macro/raddr_in[2]
+  switch            395.9  u_buffer_ccw1.gen_slice[0].u_sram.u_macro/rdata_out[48] -> u_switch.gen_slice[0].gen_eject_output[5].flit_q[48]/D
+  head_advance        9.8  u_buffer_cw1.queued[0]/QN -> u_buffer_cw0.head[39]/D
+  inputs             49.3  core_inj_flit[2] -> u_inject_core.candidate[11]/D
+  outputs           283.2  u_switch.gen_slice[0].gen_eject_output[4].flit_q[6]/QN -> core_ej_flit[6]
+
+Tree stage: setup at SS -60.1 ps before repair and -32.8 ps after it (p12: -57.9 and -8.2 ps),
+hold +11.6 ps at SS and +3.9 ps at FF; 5,183 hold cells (p12 4,841). Register skew 38.1 ps at SS
+and 47.3 ps at FF (p12: 56.2 and 45.8 ps), mean insertion 323.1 ps at SS; 194 port registers more
+than 30 ps from the mean at FF, none at SS. The worst path after repair,
+``u_switch.gen_slice[0].gen_eject_output[4].flit_q[26]`` to ``u_config.bubble[4]`` (-32.8 ps),
+starts with a hold cell of 125 ps (``hold21404``, HB4 in RVT) that hold repair put on the
+register's output, shared by both of its loads, and a launch clock 51.6 ps after the capture
+clock (a gate, a balance buffer and a cluster buffer after ``clkbuf_6_45__f_clk``).
+
+Global route, no overflow in the first route. First route: setup at SS -145.8 ps (TNS -28.1 ns;
+p12 -180.0 ps, -71.5 ns), hold at FF -26.3 ps. The balance moved 9 late gates and put in 527
+delay buffers over five passes (early leaves 695, 360, 207, 205, 189; one BUFx4 added 20.2 to
+21.0 ps). Setup repair on global-route parasitics ended at +3.6 ps with no failing endpoint (755 Vt
+swaps, 56 cells sized up, 39 buffers), and hold repair found 408 endpoints (p12: 1,883); after
+the repaired cells were legalized and their nets routed again, setup at SS was -42.7 ps with a TNS
+of -4.09 ns (p12: -33.0 ps, -57.4 ps), hold +10.5 ps at SS and +9.5 ps at FF. 5,577 hold cells
+in all (p12 6,269). Clock (``reports/clock.rpt``)::
+
+  corner group             pins least_ps  mean_ps  most_ps  skew_ps off_mean_ps over_30.0
+  ss     registers        16969    324.7    341.1    369.6     44.9       28.5        0
+  ff     registers        16969    206.2    220.8    253.9     47.7       33.1        4
+
+Skew is within 50 ps at both corners (p12: 45.3 and 43.4 ps); 4 port registers of
+``u_switch.gen_slice[0].gen_lane_output[0]`` lie 33 ps after the mean at FF. The worst path,
+``u_buffer_ccw1.queued[1]`` to ``u_buffer_cw0.count[0][4]`` (-42.7 ps), has its launch clock at
+368.6 ps (two balance buffers and a BUFx12 after ``clkbuf_leaf_59_clk``) and its capture clock at
+319.3 ps: 49.3 ps of skew against it, 10.0 ps of it given back as reconvergence pessimism. Its
+last cell, an AO32x2, drives 19.2 fF to the capturing register's D pin (116.7 ps slew, 42.7 ps
+of wire). Where the 46 ps between the repair's own figure (+3.6 ps) and the figure after the
+legalization and the incremental route went was not read.
