@@ -34,6 +34,8 @@ export SETUP_REPAIR_ROUNDS  ?= 4
 # route moved hold slack by -8.7 ps at worst (1st percentile -3.6 ps) against the placement
 # estimate that repair sees (run p9b, scripts/hold_drift.tcl), so repair keeps 10 ps.
 export HOLD_MARGIN_PS       ?= 10
+# Repair cycles at global route, each on the routes of the last one's changes
+export GROUTE_REPAIR_CYCLES ?= 3
 export SKIP_REPAIR_TIMING   ?= 0
 
 # Global and detailed routing
@@ -51,7 +53,8 @@ export ECO_HOLD_MARGIN_PS   ?= 5
 export ECO_ROUNDS           ?= 6
 # A cell is swapped only where its slack in the other check exceeds that check's margin by this
 export ECO_SWAP_HEADROOM_PS ?= 10
-# Useful skew: the delay that one flavour step of a clock buffer is taken to add at SS, the most
+# Useful skew: the delay that one flavour step of a clock buffer is taken to add at SS (the SS
+# Liberty gives a BUFx4 23.5, 27.7 and 35.2 ps in SLVT, LVT and RVT at 10 ps slew and 2.9 fF), the most
 # that a register on a port path may then lie after the registers' mean (signoff's clocks check
 # holds them to 5% of the period, 50 ps at 1.0 GHz), and the most registers below a buffer
 export ECO_SKEW_STEP_PS     ?= 6

@@ -129,6 +129,24 @@ global_route -start_incremental
 legalize_changed $before_repair
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
 set congested [congested_cells $reports/congestion_repair_timing.rpt]
+
+# Repair again on the routes of the last repair's changes. The repair's own figure is read with
+# its new and moved cells' nets estimated, not routed: in run p13 it ended at +3.6 ps, and after
+# those cells were legalized and their nets routed, setup at SS was -42.7 ps with a TNS of -4.09 ns.
+for {set cycle 2} {$cycle <= $::env(GROUTE_REPAIR_CYCLES) && !$::env(SKIP_REPAIR_TIMING)} {incr cycle} {
+  estimate_parasitics -global_routing
+  timing_summary "cycle[expr {$cycle - 1}]"
+  if {[worst_slack -max -corner ss] >= 0 && [worst_slack -min -corner ff] >= 0} {
+    break
+  }
+  set before_repair [placement_snapshot]
+  bounded_setup_repair "global_route cycle $cycle"
+  hold_repair
+  global_route -start_incremental
+  legalize_changed $before_repair
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
+  set congested [congested_cells $reports/congestion_repair_timing.rpt]
+}
 puts $summary "congested_cells_after_repair $congested"
 check_placement -verbose
 global_connect

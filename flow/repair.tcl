@@ -93,8 +93,12 @@ proc hold_endpoint_table {file} {
 # scan_en is held by case analysis in func mode, so repair_design never buffers it, and it reached
 # global route as one net of 17,373 pins (run p8). Its loads are cut into tiles, one buffer drives
 # each tile, and the buffers are cut into larger tiles for a second level. The new buffers are
-# legalized with every other cell locked.
-proc buffer_tree {net levels} {
+# legalized with every other cell locked. A tile with more loads than max_loads gets one buffer
+# for each run of at most max_loads, in order of x: with 10 um tiles, tiles of up to 70 scan-enable
+# pins went over the fanout limit of 48, and repair_design split each with a BUFx2 of 48 loads,
+# whose pins reached 333 to 394 ps of slew after detailed route against 320 (run p13, 39 nets,
+# 1,872 pins).
+proc buffer_tree {net levels {max_loads 32}} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set kept {}
@@ -115,16 +119,22 @@ proc buffer_tree {net levels} {
       set key [list [expr {int($x / $dbu / $tile_um)}] [expr {int($y / $dbu / $tile_um)}]]
       dict lappend tiles $key [list $iterm [expr {$x / $dbu}] [expr {$y / $dbu}]]
     }
-    dict for {key members} $tiles {
-      if {[llength $members] < 2} {
+    dict for {key tile} $tiles {
+      if {[llength $tile] < 2} {
         continue
       }
-      set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-      incr serial
-      insert_buffer -buffer_cell $cell -net [$net getName] \
-        -load_pins [lmap member $members {sta::find_pin [string map {\\ {}} [[lindex $member 0] getName]]}] \
-        -location [list $x $y] -buffer_name ${name}_tree_$serial -net_name ${name}_tree_net_$serial
+      set runs [expr {([llength $tile] + $max_loads - 1) / $max_loads}]
+      set size [expr {([llength $tile] + $runs - 1) / $runs}]
+      set tile [lsort -real -index 1 $tile]
+      for {set first 0} {$first < [llength $tile]} {incr first $size} {
+        set members [lrange $tile $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+        incr serial
+        insert_buffer -buffer_cell $cell -net [$net getName] \
+          -load_pins [lmap member $members {sta::find_pin [string map {\\ {}} [[lindex $member 0] getName]]}] \
+          -location [list $x $y] -buffer_name ${name}_tree_$serial -net_name ${name}_tree_net_$serial
+      }
     }
     puts "buffer_tree: $name, [dict size $tiles] tiles of $tile_um um, $serial buffers so far"
   }

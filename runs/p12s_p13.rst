@@ -122,3 +122,88 @@ Skew is within 50 ps at both corners (p12: 45.3 and 43.4 ps); 4 port registers o
 last cell, an AO32x2, drives 19.2 fF to the capturing register's D pin (116.7 ps slew, 42.7 ps
 of wire). Where the 46 ps between the repair's own figure (+3.6 ps) and the figure after the
 legalization and the incremental route went was not read.
+
+Detailed route, 03:27 to 05:36 at 12 threads: 0 violations after the router's iterations (39,632
+after the first, 10,457 after the second, 8,942 after the third, 47 and then 0 at the end). On
+the extraction after detailed route (``reports/summary.rpt``, ps)::
+
+  routed     ss wns_ps -94.8 tns_ps -15850.9 whs_ps 7.4 ths_ps 0.0
+  routed     ff wns_ps 209.1 tns_ps 0.0 whs_ps 3.5 ths_ps 0.0
+
+  corner group             pins least_ps  mean_ps  most_ps  skew_ps off_mean_ps over_30.0
+  ss     registers        16969    298.5    316.7    351.5     53.0       34.8        4
+  ff     registers        16969    189.9    206.0    243.7     53.7       37.6        4
+
+Setup is worse than p12's after detailed route (-73.2 ps, TNS -5.75 ns): the global route
+stage had left -42.7 ps and -4.09 ns where p12's left -33.0 ps and -57.4 ps. The worst paths are
+again the lane buffers' link lookup (``u_buffer_cw0.lookup_entry[2]`` to ``second[20]``,
+-94.8 ps). 1,922 pins are over the 320 ps slew limit (up to 446.6 ps), 1,872 of them scan-enable
+pins: a scratch script listed the drivers of every pin over the limit on this database, and 39
+of the 40 nets are driven by ``fanout*`` buffers, each a BUFx2 in LVT with exactly 48 scan-enable
+loads (333 to 394 ps); the 40th is a data net, ``_068467_`` (INVx1, 10 loads, 446.6 ps). The
+scan-enable tree of the global-route stage cuts its loads into 10 um tiles with one BUFx4 each;
+tiles held up to 70 pins, over the fanout limit of 48 that repair works to since 787bc88, and
+repair_design split each such tile with a BUFx2 of 48 loads. p12, without the fanout limit, had
+no scan-enable pin over the limit.
+
+ECO (5d25c56 and 8ca9d0b), 05:37 to 06:14 (``reports/summary.rpt``, ps)::
+
+  routed   ss wns_ps -94.8 tns_ps -15850.9 whs_ps 7.4 ths_ps 0.0
+  routed setup 640 hold 0 slew 1922 capacitance 0
+  round 1 setup: 2303 swaps kept, 0 undone
+  round1   ss wns_ps -39.1 tns_ps -460.1 whs_ps 7.4 ths_ps 0.0
+  skew: 55 register endpoints, 46 candidates, 25 after the hold check (25 later, 0 earlier),
+        25 kept later, 0 kept earlier
+  round 1 skew: 25 swaps kept, 0 undone
+  round1   ss wns_ps -39.1 tns_ps -365.0 whs_ps 7.4 ths_ps 0.0
+  round 1 hold: 2 swaps kept, 0 undone
+  round 1 slew: 39 swaps kept, 0 undone
+  round1 setup 34 hold 0 slew 259 capacitance 0
+  round 2 setup: 97 swaps kept, 0 undone
+  round2   ss wns_ps -26.9 tns_ps -171.8 whs_ps 9.5 ths_ps 0.0
+  skew: 14 register endpoints, 17 candidates, 5 after the hold check (5 later, 0 earlier),
+        5 kept later, 0 kept earlier
+  round 3 setup: 12 swaps kept, 0 undone
+  round 4 setup: 10 swaps kept, 0 undone
+  skew: 12 register endpoints, 10 candidates, 0 after the hold check
+  round 5 setup: 0 swaps kept, 0 undone
+  eco      ss wns_ps -24.9 tns_ps -129.3 whs_ps 9.1 ths_ps 0.0
+  eco      ff wns_ps 217.4 tns_ps 0.0 whs_ps 5.1 ths_ps 0.0
+  eco setup 12 hold 0 slew 259 capacitance 0
+
+The skew round kept 30 swaps, all on capture branches, and took TNS from -460 to -365 ps in the
+first round; it did not move the worst endpoint, whose capture leaf holds registers with too
+little hold slack. The slew round put the 39 scan-enable BUFx2 in SLVT and left 259 pins over
+the limit. The worst path after the ECO, ``u_buffer_cw0.lookup_entry[2]`` to
+``u_buffer_cw0.second[22]`` (-24.9 ps), has its launch clock at 355.0 ps (three balance buffers
+between ``clkbuf_6_34__f_clk`` and the leaf buffer lift it by 73.8 ps) and its capture clock at
+286.1 ps, 68.9 ps apart before 17.3 ps of reconvergence pessimism; its data path carries three
+placement buffers of 62, 127 and 115 ps, all SLVT already.
+
+grC: trial, repair cycles at global route
+=========================================
+
+Between the setup repair's own figure (+3.6 ps) and the timing after the repaired cells were
+legalized and their nets routed (-42.7 ps, TNS -4.09 ns), p13's global-route stage lost 46 ps: the
+repair reads new and moved cells' nets as estimates, not as routed. The stage now repairs again on
+the routes of the last repair's changes, until setup and hold are met or three cycles have run
+(``GROUTE_REPAIR_CYCLES``). The global-route stage of the working tree on p13's tree database, at 3
+threads beside p13's detailed route (``reports/summary.rpt``, ps)::
+
+  cycle1     ss wns_ps -42.7 tns_ps -4089.1 whs_ps 10.5 ths_ps 0.0
+  cycle2     ss wns_ps -16.5 tns_ps -80.6 whs_ps 10.5 ths_ps 0.0
+  repaired   ss wns_ps 0.8 tns_ps 0.0 whs_ps 10.5 ths_ps 0.0
+  repaired   ff wns_ps 219.8 tns_ps 0.0 whs_ps 9.5 ths_ps 0.0
+
+The first cycle equals p13's stage to the digit; the second and third took setup to +0.8 ps with
+no failing endpoint at SS, hold +10.5 ps at SS and +9.5 ps at FF (2 hold endpoints found in each
+later cycle), against p13's -42.7 ps and -4.09 ns. The trial used the old scan-enable tree.
+
+scanT: trial, the scan-enable tree within the fanout limit
+==========================================================
+
+``buffer_tree`` now cuts a tile of more than 32 loads into runs of at most 32 in order of x, one
+buffer each. A scratch script built the scan-enable tree of the working tree on p13's tree
+database and counted the loads: 691 BUFx4 and 30 BUFx12, at most 32 loads on any of them, none
+over 48, 30 on the port buffer, and ``report_check_types -max_fanout -violators`` with scan_en free
+listed no net. Repair thus has no scan-enable net to split; the next full run judges the slew.
