@@ -23,6 +23,14 @@ export GATE_CLUSTER_SPAN_UM := 25
 export GATE_DIRECT_SINKS    := 32
 export GATE_CLUSTER_SINKS   := 24
 export BALANCE_TOLERANCE_PS := 8
+# With BALANCE_SETUP_KEEP_PS set (ps), an early leaf whose registers launch paths with less setup
+# slack than that, read before repair, is lifted only as far as that slack allows, but at least to
+# BALANCE_EARLY_LIMIT_PS before the target; the balance is blind to setup otherwise, and lifted the
+# launch leaves of run p13's worst paths by up to 74 ps. Empty, as now, for no such check: at 0 ps
+# in the tree stage on p13's placement (trial ctsK), setup after repair was as without it (-33.0
+# against -32.8 ps) and register skew rose from 38.1 to 69.7 ps at SS.
+export BALANCE_SETUP_KEEP_PS  :=
+export BALANCE_EARLY_LIMIT_PS := 40
 
 # Timing repair after the tree and after routing
 # SKIP_REPAIR_TIMING=1 leaves repair_timing out of cts and groute, for trials of the layout

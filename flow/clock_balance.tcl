@@ -24,6 +24,13 @@ namespace eval clock_balance {
   # buffers then added (20.9 ps), since the buffers of the first pass also unloaded the tree nets
   # above them, and the whole gaps of the second pass left 553 leaves late (trial p13t).
   variable damping 0.7
+  # Setup: an early leaf whose registers launch paths with less setup slack than this (ps) is
+  # lifted only as far as that slack allows, and never less than to early_limit_ps before the
+  # target; empty for no such check. In run p13 the worst path after the ECO (-24.9 ps) had its
+  # launch leaf lifted by 73.8 ps while its capture leaf arrived 68.9 ps earlier.
+  variable setup_keep_ps ""
+  variable early_limit_ps 40.0
+  variable held_back 0
 
   # Parasitics again after edits
   proc refresh {} {
@@ -283,6 +290,40 @@ namespace eval clock_balance {
     return [lindex [lindex [lsort -real -index 0 $weighted] end] 0]
   }
 
+  # Worst setup slack (ps) of the paths that a leaf's registers launch
+  proc launch_slack {sinks} {
+    set worst 1e30
+    foreach sink $sinks {
+      set inst [sta::find_instance [string map {\\ {}} [[$sink getInst] getName]]]
+      foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    return $worst
+  }
+
+  # The delay buffers that a leaf early by gap takes, of the count wanted, where setup_keep_ps is
+  # set: no more than its launch slack allows, and no fewer than keep it within early_limit_ps
+  # of the target
+  proc setup_count {count gap slack unit_ps} {
+    variable setup_keep_ps
+    variable early_limit_ps
+    variable held_back
+    if {$setup_keep_ps eq "" || $count == 0} {
+      return $count
+    }
+    set allowed [expr {int(floor(($slack - $setup_keep_ps) / $unit_ps))}]
+    set least [expr {int(ceil(($gap - $early_limit_ps) / $unit_ps))}]
+    set capped [expr {max(0, min($count, max($least, $allowed)))}]
+    if {$capped < $count} {
+      incr held_back
+    }
+    return $capped
+  }
+
   # Put count delay buffers in front of a leaf, beside its driver, and return 1 if they went in
   # front of the driver, 0 if the first took the leaf off a shared net. Where the driver's net holds
   # only the leaf's pins (a gate, a buffer under a gate, a leaf buffer, an earlier delay buffer),
@@ -355,9 +396,17 @@ namespace eval clock_balance {
       set early [expr {[llength $gaps] / 5}]
       puts [format "clock_balance: pass %d, target %.1f ps, least %.1f ps, %d leaves early, %d late" \
         $pass $target $least $early $late]
+      variable held_back
+      set held_back 0
       lappend history [list $pass $early $late $least]
       if {!$early} {
         break
+      }
+      # Launch slacks are read on the pass's own parasitics, before any edit
+      variable setup_keep_ps
+      set slacks {}
+      foreach {driver_input gap net arrival sinks} $gaps {
+        dict set slacks $net [expr {$setup_keep_ps eq "" ? 1e30 : [launch_slack $sinks]}]
       }
       set placed 0
       before_edit
@@ -370,7 +419,8 @@ namespace eval clock_balance {
         set measured {}
         set measured_off {}
         foreach {driver_input gap net arrival sinks} $gaps {
-          if {$gap >= $first_pass_gaps * $tolerance_ps} {
+          # The first pass has no measured unit yet; one buffer is taken to add 20 ps
+          if {$gap >= $first_pass_gaps * $tolerance_ps && [setup_count 1 $gap [dict get $slacks $net] 20.0]} {
             if {[delay_leaf $driver_input $sinks 1 $cell]} {
               lappend measured [lindex $sinks 0] $arrival
             } else {
@@ -382,6 +432,7 @@ namespace eval clock_balance {
         if {![llength $measured]} {
           set measured $measured_off
         }
+        puts [format "clock_balance: pass %d, %d leaves held back for setup" $pass $held_back]
         if {!$placed} {
           break
         }
@@ -409,12 +460,14 @@ namespace eval clock_balance {
         } else {
           set count [expr {int(floor($gap / $unit_ps + 0.5))}]
         }
+        set count [setup_count $count $gap [dict get $slacks $net] $unit_ps]
         if {$count > 0} {
           delay_leaf $driver_input $sinks $count $cell
           incr placed $count
           lappend measured [lindex $sinks 0] $arrival $count
         }
       }
+      puts [format "clock_balance: pass %d, %d leaves held back for setup" $pass $held_back]
       refresh
       if {!$placed} {
         break

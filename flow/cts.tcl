@@ -201,6 +201,8 @@ puts [format "clock target for delays at SS: %.1f ps" $target]
 # early by two tolerances, and no leaf is delayed beyond the tolerance after the target.
 set clock_balance::first_pass_gaps 2
 set clock_balance::stay_within_tolerance 1
+set clock_balance::setup_keep_ps $::env(BALANCE_SETUP_KEEP_PS)
+set clock_balance::early_limit_ps $::env(BALANCE_EARLY_LIMIT_PS)
 set before_delays [clock_balance::placed_cells]
 set balance_history [clock_balance::delay_early_leaves $::env(BALANCE_BUFFER) $target \
   $::env(BALANCE_TOLERANCE_PS) $::env(BALANCE_PASSES)]

@@ -72,6 +72,8 @@ set block [ord::get_db_block]
 set clock_balance::parasitics global_routing
 set clock_balance::first_pass_gaps 2
 set clock_balance::stay_within_tolerance 1
+set clock_balance::setup_keep_ps $::env(BALANCE_SETUP_KEEP_PS)
+set clock_balance::early_limit_ps $::env(BALANCE_EARLY_LIMIT_PS)
 global_route -start_incremental
 set target [clock_balance::target 0.95 [clock_balance::leaf_nets [$block findNet clk]]]
 puts $summary [format "balance_target_ss_ps %.1f" $target]

@@ -242,6 +242,39 @@ empty until routing is reached.
      - 78,622
      - 12,676
      - `p11e_p12.rst`
+   * - p12s
+     - 5d25c56, 8ca9d0b (ECO stage alone on p12's ECO database)
+     - ECO with the useful-skew round
+     - +2.3
+     - 0
+     - +5.2
+     - 0
+     - unchanged: no wire moved
+     - not read
+     - not read
+     - `p12s_p13.rst`
+   * - p13
+     - ff9750d, ECO of 8ca9d0b
+     - ECO, final layout and views; signoff's full run
+     - -24.9 after the ECO (flow); -94.8 after detailed route; -42.7 after global route
+     - -0.129
+     - +5.1
+     - 0
+     - 0 (router)
+     - 79,103
+     - 12,832
+     - `p12s_p13.rst`
+   * - grC
+     - repair cycles of d60f04f with the earlier scan-enable tree, on p13's tree database
+     - global route with repair cycles
+     - +0.8
+     - 0
+     - +9.5
+     - 0
+     - not run
+     - not read
+     - not read
+     - `p12s_p13.rst`
 
 The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``

@@ -207,3 +207,28 @@ buffer each. A scratch script built the scan-enable tree of the working tree on 
 database and counted the loads: 691 BUFx4 and 30 BUFx12, at most 32 loads on any of them, none
 over 48, 30 on the port buffer, and ``report_check_types -max_fanout -violators`` with scan_en free
 listed no net. Repair thus has no scan-enable net to split; the next full run judges the slew.
+
+ctsK: trial, a balance that reads setup
+=======================================
+
+The balance lifts every early leaf toward the arrival that 95% of the clock pins reach, whatever
+the leaf's registers launch; p13's worst paths after the ECO had their launch leaves lifted by up
+to 74 ps. ``clock_balance::setup_count`` lifts a leaf only as far as the worst setup slack of the
+paths its registers launch allows (read before repair, on the pass's own parasitics, against
+``BALANCE_SETUP_KEEP_PS``), but always to within ``BALANCE_EARLY_LIMIT_PS`` (40 ps) of the target.
+The tree stage of the working tree with a keep of 0 ps on p13's placed database, at 3 threads
+(``reports/summary.rpt``, ps)::
+
+  before_repair wns_ss_ps -57.8 tns_ss_ps -1253.5 whs_ff_ps -65.7 ths_ff_ps -116024.6
+  ss wns_ps -33.0 tns_ps -438.7 whs_ps 12.6 ths_ps 0.0
+  ss registers       skew_ps 69.7 off_mean_ps 39.4 over_limit 584
+  ff registers       skew_ps 63.5 off_mean_ps 34.7 over_limit 228
+
+against p13's tree stage: -60.1 ps and -3.34 ns before repair, -32.8 ps and -411.8 ps after it,
+skew 38.1 and 47.3 ps with no register more than 30 ps from the mean at SS. The balance held back
+54, 117 and 101 leaves in its first passes. It took two thirds of the TNS away before repair, but
+repair ended where it ends without it, on the same path (a hold cell on
+``u_switch.gen_slice[0].gen_eject_output[4].flit_q[26]``'s output, -33.0 ps), and skew rose by 31
+ps at SS, with 536 port registers more than 30 ps from the mean. The check stays in
+``flow/clock_balance.tcl`` and is off (``BALANCE_SETUP_KEEP_PS`` empty); the global-route balance,
+where the routed paths' launch leaves got their lift, was not tried with it.
