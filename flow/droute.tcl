@@ -43,9 +43,7 @@ if {![design_is_routed]} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage_dir/$::env(DESIGN).spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $stage_dir/$::env(DESIGN).spef
-}
+read_extracted $stage_dir/$::env(DESIGN).spef
 timing_summary routed
 clock_report::write $reports/clock.rpt
 report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew cap fanout} \

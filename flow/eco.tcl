@@ -16,9 +16,7 @@ set summary [open $reports/summary.rpt w]
 set_propagated_clock [all_clocks]
 
 # Parasitics of the routed database, one extraction for both corners
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(BUILD)/route/$::env(DESIGN).spef
-}
+read_extracted $::env(BUILD)/route/$::env(DESIGN).spef
 
 # Neither Liberty nor the SDC sets a fanout limit, and the fanout count crashes OpenSTA without
 # one (a segmentation fault in CheckFanouts), so fanout is not counted.
@@ -580,9 +578,7 @@ write_db $eco_dir/$::env(DESIGN).odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $eco_dir/$::env(DESIGN).spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $eco_dir/$::env(DESIGN).spef
-}
+read_extracted $eco_dir/$::env(DESIGN).spef
 timing_summary eco
 report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded > $reports/setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded > $reports/hold_ff.rpt

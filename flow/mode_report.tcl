@@ -25,9 +25,7 @@ if {$stage ne "place"} {
 }
 set spef $stage_dir/$::env(DESIGN).spef
 if {$stage in {route eco final} && [file exists $spef]} {
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
+  read_extracted $spef
   set parasitics "extracted"
 } else {
   estimate_parasitics -placement

@@ -42,6 +42,20 @@ if {[regexp -line {^.*(not found|no valid objects).*$} $sdc_messages unmatched]}
 }
 source $platform_dir/setRC.tcl
 
+# Extracted parasitics of both corners, and the SDC again on them: the port budgets count from the
+# register that the SDC finds at the mean clock arrival when it is read, and read before the SPEF,
+# that register is picked on wires that the SPEF then changes. On run p13's ECO database, hold at
+# SS on ring_e_ccw0_flit[15] to u_input_ccw0.arrive_target[2] reads +9.1 ps with the SDC first and
+# +2.0 ps with it read again (both corners loaded); signoff, and the views' session of one corner,
+# find -2.45 and -2.3 ps. What is left of the difference is under the ECO's hold margin of 5 ps.
+proc read_extracted {spef} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # Fanout limit of the flow's own repair, not of the SDC: nets that placement's repair buffers
 # drove to 71 to 124 loads came out of detailed route with up to 342 ps of slew against the
 # 320 ps limit at pins far from the driver, although global route's estimate had passed them

@@ -232,3 +232,18 @@ repair ended where it ends without it, on the same path (a hold cell on
 ps at SS, with 536 port registers more than 30 ps from the mean. The check stays in
 ``flow/clock_balance.tcl`` and is off (``BALANCE_SETUP_KEEP_PS`` empty); the global-route balance,
 where the routed paths' launch leaves got their lift, was not tried with it.
+
+SDC order on extracted parasitics
+=================================
+
+signoff's full run on p13 failed hold at SS by -2.45 ps on one input path, ``ring_e_ccw0_flit[15]``
+to ``u_input_ccw0.arrive_target[2]``, which p13's ECO had timed at +9.1 ps (its worst hold at SS);
+the views' SS session gave -2.3 ps. The SDC counts the port budgets from the register it finds at
+the mean clock arrival when it is read, and the flow's routed stages read it before the SPEF;
+signoff and the views read the SPEF first. A scratch script on p13's ECO database read the
+hold at SS both ways, both corners loaded: +9.08 ps with the SDC first, +2.00 ps with it read
+again after the SPEF, the same endpoint worst (FF: +5.09 and +2.49 ps; setup unchanged at
+-24.92 ps). The routed stages now read the SDC again after their SPEF (``read_extracted`` in
+``flow/setup.tcl``). The 4.4 ps left between +2.0 and signoff's -2.45 ps, with both corners in
+one session, was not explained; it is inside the ECO's hold margin of 5 ps, so the ECO's hold
+round now takes such a path up.
