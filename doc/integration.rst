@@ -319,8 +319,8 @@ macro in the trial on the placed database, so they do not rest on the macros' vi
    * - figure
      - state
    * - clock latency at SS and FF
-     - 339.0 ps at SS and 219.3 ps at FF in the views of run p12 (``clock_mean_ps``), the best
-       run, which is not signed off; 341.3 and 221.0 ps in run p11's
+     - 316.8 ps at SS and 206.1 ps at FF in the views of run p13 (``clock_mean_ps``); 339.0 and
+       219.3 ps in run p12's, 341.3 and 221.0 ps in run p11's; none of them is signed off
    * - port registers within 30 ps of the mean
      - not met after detailed route in run p11 (24 beyond it at SS, none at FF), to be measured
        at the final run
@@ -354,7 +354,9 @@ The block is not signed off. The rows of ``signoff/pending``, with what each mea
      - -11.5 ps at FF and -5.4 ps at TT on one input register (``ring_w_cw0_flit[19]``) after
        p11's ECO; every hold item passes after the Vt-swap ECO (trial p11e)
      - an input arc of the west ring edge: the neighbour's output must not arrive earlier than
-       the budget assumes until a full run closes it
+       the budget assumes until a full run closes it. Run p13: -2.45 ps at SS on one input arc of
+       the east ring edge (``ring_e_ccw0_flit[15]`` to ``u_input_ccw0.arrive_target[2]``), which
+       the flow's ECO had timed as met (the SDC was read before the SPEF; now after it)
    * - clock-pin slew at TT
      - up to 110.9 ps on 2,327 of 16,969 register pins, against 60 ps; run p12: up to 163.6 ps
        on 1,155 pins
