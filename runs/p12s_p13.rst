@@ -180,6 +180,25 @@ between ``clkbuf_6_34__f_clk`` and the leaf buffer lift it by 73.8 ps) and its c
 286.1 ps, 68.9 ps apart before 17.3 ps of reconvergence pessimism; its data path carries three
 placement buffers of 62, 127 and 115 ps, all SLVT already.
 
+Final stage, 06:14 to 06:22: 79,103 cells, 59.2% utilization, GDS 152,772,216 bytes. Views,
+06:22 to 06:34, one OpenROAD session a corner, with the abutment check passing on their LEF::
+
+  ringstop.gds           152,772,216 bytes
+  ringstop.lef               652,174
+  ringstop_pins.txt          402,507
+  ringstop.v              10,823,195
+  ringstop_func_ss.lib     3,274,008
+  ringstop_func_ff.lib     3,270,338
+  ringstop_ss.spef       188,011,106   (one extraction, copied for both corners)
+  ringstop_ff.spef       188,011,106
+  ringstop_func.sdc        1,764,494
+  ringstop_shift.sdc       1,638,862
+
+  func ss wns_ps -24.9 tns_ps -129.3 whs_ps -2.3 ths_ps -2.3 clock_mean_ps 316.8 port_arcs_through_macro no
+  func ff wns_ps 223.7 tns_ps 0.0 whs_ps 3.5 ths_ps 0.0 clock_mean_ps 206.1 port_arcs_through_macro no
+
+``runs/p13_routed.png`` is drawn from this GDS by ``scripts/routed_picture.py``.
+
 grC: trial, repair cycles at global route
 =========================================
 
