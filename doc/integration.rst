@@ -325,8 +325,8 @@ macro in the trial on the placed database, so they do not rest on the macros' vi
      - not met after detailed route in run p11 (24 beyond it at SS, none at FF), to be measured
        at the final run
    * - static IR drop per rail
-     - 14.4 mV (VDD) and 12.4 mV (VSS) by signoff's ir check on run p11's final layout, which is
-       not signed off
+     - 13.9 mV (VDD) and 10.8 mV (VSS) by signoff's ir check on run p13's final layout, 14.4 and
+       12.4 mV on run p11's; neither is signed off
    * - DRC and LVS of the GDS
      - both pass in signoff's full run on p11's final layout (DRC on 64 of 320 windows, LVS with
        the macros as black boxes); the run's verdict is SIGNOFF FAIL on other checks
@@ -359,9 +359,10 @@ The block is not signed off. The rows of ``signoff/pending``, with what each mea
        the flow's ECO had timed as met (the SDC was read before the SPEF; now after it)
    * - clock-pin slew at TT
      - up to 110.9 ps on 2,327 of 16,969 register pins, against 60 ps; run p12: up to 163.6 ps
-       on 1,155 pins
+       on 1,155 pins; run p13: up to 115.6 ps on 10 pins of one leaf
      - inside the block; it widens the registers' setup and hold windows and is part of the
        setup and hold figures of the views
    * - data-pin slew
-     - up to 330 ps against 320 ps on 24 pins at FF
+     - up to 330 ps against 320 ps on 24 pins at FF; run p13: up to 392.8 ps on 259 pins at SS,
+       none at TT and FF
      - inside the block, on high-fanout nets; no port pin is among them

@@ -255,8 +255,8 @@ empty until routing is reached.
      - `p12s_p13.rst`
    * - p13
      - ff9750d, ECO of 8ca9d0b
-     - ECO, final layout and views; signoff's full run
-     - -24.9 after the ECO (flow); -94.8 after detailed route; -42.7 after global route
+     - ECO, final layout and views; signoff's full run: SIGNOFF FAIL (slack; hold -2.45 ps at SS)
+     - -24.9 after the ECO (flow and signoff); -94.8 after detailed route; -42.7 after global route
      - -0.129
      - +5.1
      - 0

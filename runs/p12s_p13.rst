@@ -199,6 +199,30 @@ Final stage, 06:14 to 06:22: 79,103 cells, 59.2% utilization, GDS 152,772,216 by
 
 ``runs/p13_routed.png`` is drawn from this GDS by ``scripts/routed_picture.py``.
 
+signoff's full run on p13 (``signoff run -j 12 signoff/ringstop.toml --record``, after the views)
+gave **SIGNOFF FAIL**: 25 checks passed; slack failed; clocks and electrical stayed open under
+their pending rows; lock, frozen, antenna, rebuilt, levels and record did not apply. Its own
+lines, in short:
+
+- slack: setup in func at SS -24.9 ps on 12 of 35,899 endpoints, the worst
+  ``u_buffer_cw0.lookup_entry[2]`` to ``u_buffer_cw0.second[22]``, as the ECO's own figure; hold
+  in func and in shift at SS -2.45 ps on one input path, ``ring_e_ccw0_flit[15]`` to
+  ``u_input_ccw0.arrive_target[2]`` (see "SDC order on extracted parasitics" below), which no
+  pending row covered.
+- clocks: clock-pin slew at TT up to 115.59 ps on 10 of 16,969 register pins, the worst
+  ``u_switch.gen_slice[0].gen_lane_output[0].flit_q[10]/CLK`` (p12: 1,155 pins, up to
+  163.6 ps).
+- electrical: data-pin slew over 320 ps at SS only, 259 pins up to 392.8 ps (worst
+  ``place13688/A``); TT and FF pass.
+- power 190.86 mW; static IR drop 13.9 mV on VDD (1.99%) and 10.8 mV on VSS (1.54%); gatesim on
+  the final netlist, without delays: bypass 4 cycles, buffer 5 cycles, throughput 0.926; DRC on
+  64 of 320 windows clean; LVS, equivalence, routing, parasitics and the rest of the 25 pass.
+
+The project's own checks on p13's final layout passed: the scan flush of 16 chains, the reset
+check, the SLVT share (12.7% of 79,103 cells) and the floorplan checks. The build folder of p13
+was lost with its machine before its ``signoff.csv`` was copied into the project, so
+``runs/signoff.csv`` still holds run p12's figures.
+
 grC: trial, repair cycles at global route
 =========================================
 
