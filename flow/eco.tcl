@@ -43,6 +43,12 @@ set flavours {R L SL}
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
+# Hold margin widened by the reference register's lead over signoff's at either corner
+set offsets [reference_offsets]
+set hold_margin [expr {$hold_margin + max(0.0, [dict get $offsets ss], [dict get $offsets ff])}]
+puts $summary [format "reference offset ss_ps %.2f ff_ps %.2f hold_margin_ps %.2f" \
+  [dict get $offsets ss] [dict get $offsets ff] $hold_margin]
+
 proc flavour_step {inst step} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t)_(R|L|SL)$} $master -> base flavour]} {
