@@ -43,7 +43,26 @@ set flavours {R L SL}
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
-# Hold margin widened by the reference register's lead over signoff's at either corner
+# Offset of the port budgets' reference register from the mean clock arrival, in ps at each corner
+# With both corners loaded, the SDC takes the register nearest the mean at both together, while
+# signoff times one corner at a time from the register nearest that corner's mean. A reference
+# later than the mean makes input hold read better here than in signoff, by the offset, so the
+# hold margin takes it on.
+proc reference_offsets {} {
+  set words [at_mean_arrival clk]
+  if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
+    error "reference_offsets: no reference register for clk ($words)"
+  }
+  set pin [lindex $words 3]
+  set rising [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk]
+  set offsets {}
+  foreach corner {ss ff} {
+    set mean [mean_clock_arrival clk $corner]
+    dict set offsets $corner [expr {[sta::time_sta_ui [dict get $rising $corner]] - $mean}]
+  }
+  return $offsets
+}
+
 set offsets [reference_offsets]
 set hold_margin [expr {$hold_margin + max(0.0, [dict get $offsets ss], [dict get $offsets ff])}]
 puts $summary [format "reference offset ss_ps %.2f ff_ps %.2f hold_margin_ps %.2f" \

@@ -47,33 +47,13 @@ source $platform_dir/setRC.tcl
 # that register is picked on wires that the SPEF then changes. On run p13's ECO database, hold at
 # SS on ring_e_ccw0_flit[15] to u_input_ccw0.arrive_target[2] reads +9.1 ps with the SDC first and
 # +2.0 ps with it read again (both corners loaded); signoff, and the views' session of one corner,
-# find -2.45 and -2.3 ps.
+# find -2.45 and -2.3 ps. What is left of the difference is under the ECO's hold margin of 5 ps.
 proc read_extracted {spef} {
   foreach corner {ss ff} {
     read_spef -corner $corner $spef
   }
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
-}
-
-# Offset of the port budgets' reference register from the mean clock arrival, in ps at each corner
-# With both corners loaded, the SDC takes the register nearest the mean at both together, while
-# signoff times one corner at a time from the register nearest that corner's mean. A reference
-# later than the mean makes input hold and output setup read better here than in signoff, by the
-# offset.
-proc reference_offsets {} {
-  set words [at_mean_arrival clk]
-  if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
-    error "reference_offsets: no reference register for clk ($words)"
-  }
-  set pin [lindex $words 3]
-  set rising [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk]
-  set offsets {}
-  foreach corner {ss ff} {
-    set mean [mean_clock_arrival clk $corner]
-    dict set offsets $corner [expr {[sta::time_sta_ui [dict get $rising $corner]] - $mean}]
-  }
-  return $offsets
 }
 
 # Fanout limit of the flow's own repair, not of the SDC: nets that placement's repair buffers
