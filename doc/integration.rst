@@ -319,13 +319,14 @@ macro in the trial on the placed database, so they do not rest on the macros' vi
    * - figure
      - state
    * - clock latency at SS and FF
-     - 316.8 ps at SS and 206.1 ps at FF in the views of run p13 (``clock_mean_ps``); 339.0 and
+     - 322.5 ps at SS and 210.0 ps at FF in the views of run p14 (``clock_mean_ps``); 316.8 and
+       206.1 ps in run p13's; 339.0 and
        219.3 ps in run p12's, 341.3 and 221.0 ps in run p11's; none of them is signed off
    * - port registers within 30 ps of the mean
      - not met after detailed route in run p11 (24 beyond it at SS, none at FF), to be measured
        at the final run
    * - static IR drop per rail
-     - 13.9 mV (VDD) and 10.8 mV (VSS) by signoff's ir check on run p13's final layout, 14.4 and
+     - 13.6 mV (VDD) and 10.8 mV (VSS) by signoff's ir check on run p14's final layout, 14.4 and
        12.4 mV on run p11's; neither is signed off
    * - DRC and LVS of the GDS
      - both pass in signoff's full run on p11's final layout (DRC on 64 of 320 windows, LVS with
@@ -347,7 +348,7 @@ The block is not signed off. The rows of ``signoff/pending``, with what each mea
    * - setup at SS
      - -75.9 ps on 422 endpoints inside the block (lane-buffer link lookup); -7.9 ps on one
        endpoint after the Vt-swap ECO on the same routed database (trial p11e); run p12: -4.3 ps
-       on one endpoint inside the block
+       on one endpoint inside the block; run p14: met, +2.1 ps, and no longer a pending row
      - inside the block only: no port arc misses its budget. The clock must not be planned above
        1.0 GHz at SS on these views.
    * - hold at FF and TT
@@ -356,13 +357,15 @@ The block is not signed off. The rows of ``signoff/pending``, with what each mea
      - an input arc of the west ring edge: the neighbour's output must not arrive earlier than
        the budget assumes until a full run closes it. Run p13: -2.45 ps at SS on one input arc of
        the east ring edge (``ring_e_ccw0_flit[15]`` to ``u_input_ccw0.arrive_target[2]``), which
-       the flow's ECO had timed as met (the SDC was read before the SPEF; now after it)
+       the flow's ECO had timed as met (the SDC was read before the SPEF; now after it). Run
+       p14: met, +4.3 ps, and no longer a pending row
    * - clock-pin slew at TT
      - up to 110.9 ps on 2,327 of 16,969 register pins, against 60 ps; run p12: up to 163.6 ps
-       on 1,155 pins; run p13: up to 115.6 ps on 10 pins of one leaf
+       on 1,155 pins; run p13: up to 115.6 ps on 10 pins of one leaf; run p14: 121.8 ps on the
+       same 10 pins
      - inside the block; it widens the registers' setup and hold windows and is part of the
        setup and hold figures of the views
    * - data-pin slew
      - up to 330 ps against 320 ps on 24 pins at FF; run p13: up to 392.8 ps on 259 pins at SS,
-       none at TT and FF
+       none at TT and FF; run p14: up to 324.4 ps on 7 pins of one net at SS
      - inside the block, on high-fanout nets; no port pin is among them

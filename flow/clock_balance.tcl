@@ -151,17 +151,23 @@ namespace eval clock_balance {
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$width >= $height ? 1 : 2}]
-    set span [expr {max($width, $height)}]
-    set count [llength $points]
-    set runs [expr {max(int(ceil($count / double($max_sinks))), int(ceil($span / $max_span_um)))}]
     set sorted [lsort -real -index $axis $points]
-    for {set run 0} {$run < $runs} {incr run} {
-      set first [expr {$run * $count / $runs}]
-      set last [expr {($run + 1) * $count / $runs - 1}]
-      set members [lrange $sorted $first $last]
-      if {![llength $members]} {
-        continue
+
+    # Runs along the longer axis, cut where the span or the count would pass its limit
+    # Runs of equal count, as before, left 16 flops of a lane output register over 71 um under one
+    # buffer, whose far pins reached 115.6 ps of clock slew at TT (run p13).
+    set runs {}
+    set members {}
+    foreach point $sorted {
+      if {[llength $members] && ([llength $members] >= $max_sinks ||
+          [lindex $point $axis] - [lindex $members 0 $axis] > $max_span_um)} {
+        lappend runs $members
+        set members {}
       }
+      lappend members $point
+    }
+    lappend runs $members
+    foreach members $runs {
       set x [clock_report::mean [lmap point $members {lindex $point 1}]]
       set y [clock_report::mean [lmap point $members {lindex $point 2}]]
       incr serial
@@ -169,7 +175,7 @@ namespace eval clock_balance {
         -load_pins [lmap point $members {sta_pin [lindex $point 0]}] -location [list $x $y] \
         -buffer_name gate_cluster_$serial -net_name gate_cluster_net_$serial
     }
-    return $runs
+    return [llength $runs]
   }
 
   # Tree nets below clk, driven by the tree's own buffers, as {net driver_output ...}

@@ -276,6 +276,29 @@ empty until routing is reached.
      - not read
      - `p12s_p13.rst`
 
-The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
+   * - p14
+     - 6d3e566, ECO of 477324b
+     - ECO, final layout and views; signoff's full run: every setup and hold item met, clocks and electrical open
+     - +2.1 after the ECO (flow and signoff); -70.3 after detailed route; +1.3 after global route
+     - 0
+     - +6.4
+     - 0
+     - 0 (router)
+     - 78,791
+     - 12,678
+     - `p14.rst`
+   * - ctsG
+     - cluster runs cut by span, on p14's placed database
+     - clock tree
+     - -0.4
+     - -0.0004
+     - +5.3
+     - not run
+     - not run
+     - not read
+     - not read
+     - `p14.rst`
+
+The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``
 draws the routed wires from a GDS.
