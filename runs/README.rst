@@ -299,6 +299,18 @@ empty until routing is reached.
      - not read
      - `p14.rst`
 
+   * - p15
+     - 78d8859 (p14's placement)
+     - global route
+     - +0.5
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - not read
+     - not read
+     - `p14.rst`
+
 The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``
 draws the routed wires from a GDS.

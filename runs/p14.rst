@@ -152,3 +152,25 @@ working tree on p14's placed database, at 3 threads beside p14's own stages::
      - 30.2 ps
 
 Global route, detailed route and signoff were not run on this tree; the next full run judges it.
+
+p15: the span-cut tree, first stages
+====================================
+
+``make signoff THREADS=12`` in a clean clone of 78d8859, with p14's synthesis and placement
+reused (their inputs are unchanged), started at the tree stage at 17:25. The tree stage gave
+trial ctsG's figures to the digit (-0.4 ps after repair, skew 40.7 and 41.7 ps). Global route, no
+overflow in the first route (``reports/summary.rpt`` and ``reports/clock.rpt``, ps)::
+
+  global_route ss wns_ps -157.2 tns_ps -34772.9 whs_ps -2.7 ths_ps -2.7
+  cycle1       ss wns_ps -35.4 tns_ps -1552.0 whs_ps 13.7 ths_ps 0.0
+  cycle2       ss wns_ps 0.5 tns_ps 0.0 whs_ps 13.7 ths_ps 0.0
+  repaired     ff wns_ps 222.9 tns_ps 0.0 whs_ps 10.0 ths_ps 0.0
+
+  corner group             pins least_ps  mean_ps  most_ps  skew_ps off_mean_ps over_30.0
+  ss     registers        16969    326.9    342.0    364.6     37.7       22.6        0
+  ff     registers        16969    205.6    220.7    237.7     32.1       17.0        0
+
+Against p14 at the same stage: setup +0.5 ps (p14 +1.3 ps), hold +13.7 and +10.0 ps (+11.3 and
++3.9 ps), register skew 37.7 and 32.1 ps (50.2 and 52.4 ps), and no port register more than
+30 ps from the mean at either corner (4 at each). Detailed route, the ECO and signoff had not run
+when this record was written.
