@@ -149,6 +149,26 @@ for {set cycle 2} {$cycle <= $::env(GROUTE_REPAIR_CYCLES) && !$::env(SKIP_REPAIR
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
   set congested [congested_cells $reports/congestion_repair_timing.rpt]
 }
+
+# Electrical repair once more, after the timing repair
+# The timing repair resizes, buffers and moves cells after the first electrical repair, and
+# nothing read their nets' slew again: in run p14 a placement buffer (BUFx2 to 11 loads) reached
+# 347.8 ps at SS after detailed route, against the limit of 320 ps. Its own legalization and
+# routes follow, as for the repairs above.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+puts $summary "electrical_before_last_repair slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+set before_repair [placement_snapshot]
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+legalize_changed $before_repair
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_last_repair.rpt
+set congested [expr {$congested + [congested_cells $reports/congestion_last_repair.rpt]}]
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+puts $summary "electrical_after_last_repair slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+set_case_analysis 0 [get_ports scan_en]
 puts $summary "congested_cells_after_repair $congested"
 check_placement -verbose
 global_connect
