@@ -68,6 +68,12 @@ export ECO_SWAP_HEADROOM_PS ?= 10
 export ECO_SKEW_STEP_PS     ?= 6
 export ECO_SKEW_PORT_PS     ?= 40
 export ECO_SKEW_MAX_SINKS   ?= 64
+# Slew by size: the target for a net's worst load pin, 20 ps under the Liberty limit of 320 ps at
+# SS, for the change that routing a net again brings; the least drive step of a resized driver;
+# and the most drivers resized, so that few wires change (p14 had one net over 320 ps)
+export ECO_SLEW_TARGET_PS    ?= 300
+export ECO_RESIZE_DRIVE_STEP ?= 2
+export ECO_RESIZE_MAX_CELLS  ?= 40
 
 # Final layout
 # Only filler cells go in after routing: decap cells placed over routed M1 can break spacing.
@@ -90,7 +96,8 @@ GROUTE_INPUTS  = $(CTS_DB) $(BACKEND_COMMON) flow/groute.tcl flow/route_layers.t
                  scripts/clock_report.tcl \
                  scripts/route_demand.tcl
 ROUTE_INPUTS   = $(GROUTE_DB) $(BACKEND_COMMON) flow/droute.tcl flow/route_layers.tcl scripts/clock_report.tcl
-ECO_INPUTS     = $(ROUTE_DB) $(BUILD)/route/$(DESIGN).spef $(BACKEND_COMMON) flow/eco.tcl scripts/clock_report.tcl
+ECO_INPUTS     = $(ROUTE_DB) $(BUILD)/route/$(DESIGN).spef $(BACKEND_COMMON) flow/eco.tcl flow/route_layers.tcl \
+                 flow/extract.tcl scripts/clock_report.tcl
 FINAL_INPUTS   = $(ECO_DB) $(BACKEND_COMMON) flow/final.tcl
 
 RUN_OPENROAD = SDC=constraints/func.sdc $(OPENROAD) -no_init -exit

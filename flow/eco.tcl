@@ -1,13 +1,17 @@
-# ECO stage: the last setup, hold and slew repair on the routed database, by Vt swaps only
-# Each change puts a cell's other Vt flavour in its place. The flavours share footprint, pins and
-# metal and differ only in their implant layers, so every wire stays as routed, nothing is
-# legalized or routed again, and the routed extraction still holds for every net. The ECO that
-# resized cells and added hold buffers had its detailed route rerun the whole block (1 h 40 min),
-# and the new wires left setup 14.5 ps worse than before it (run p11).
+# ECO stage: the last setup, hold and slew repair on the routed database
+# First, the drivers of nets whose slew lies near its limit take a larger size, and only their own
+# nets are routed again (``resize_round``); with no such net, no cell moves and no wire changes.
+# Then every change is a Vt swap, which puts a cell's other Vt flavour in its place. The flavours
+# share footprint, pins and metal and differ only in their implant layers, so every wire stays as
+# routed and the extraction still holds for every net. The ECO that resized cells and added hold
+# buffers everywhere had its detailed route rerun the whole block (1 h 40 min), and the new wires
+# left setup 14.5 ps worse than before it (run p11).
 set input_db $::env(BUILD)/route/$::env(DESIGN).odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 source scripts/clock_report.tcl
+source flow/route_layers.tcl
+source flow/repair.tcl
 set eco_dir $::env(BUILD)/eco
 set reports $eco_dir/reports
 file mkdir $reports
@@ -571,19 +575,190 @@ proc skew_round {} {
   return [list [dict size $done] $undone]
 }
 
-timing_summary routed
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  set kept 0
-  foreach kind {setup skew hold slew} {
-    lassign [${kind}_round] swapped undone
-    puts $summary "round $round $kind: $swapped swaps kept, $undone undone"
-    incr kept $swapped
-    timing_summary "round$round"
+# Slew by size, ahead of the swaps: the drivers of nets with a load pin over ECO_SLEW_TARGET_PS
+# (at either corner, in func mode) take a larger size of their own function and flavour, with at
+# least ECO_RESIZE_DRIVE_STEP times the drive, or more where the net's slew lies further over the
+# target. Only they are legalized, every other cell stays fixed, and only their own nets are routed
+# again. Run p14 kept 7 pins of one net at 324.4 ps at SS, against the limit of 320 ps, after its
+# driver (a BUFx2 to 11 loads) had taken the fastest flavour, which was all the swaps could give.
+proc drive_size {master} {
+  if {![regexp {^([A-Z0-9]+?)x([0-9]*)(p[0-9]+)?(f?)_ASAP7_75t_(R|L|SL)$} $master -> function whole part fast flavour]} {
+    return ""
   }
-  if {$kept == 0} {
-    break
+  set size [expr {($whole eq "" ? 0 : $whole) + ($part eq "" ? 0 : "0.[string range $part 1 end]")}]
+  return [list $function $flavour $size]
+}
+
+proc port_names {lib_cell} {
+  return [lsort [lmap port [get_lib_pins -of_objects $lib_cell] {get_property $port name}]]
+}
+
+# The smallest lib cell of the same function, flavour and pins with at least the given drive
+proc larger_cell {inst factor} {
+  set master [[$inst getMaster] getName]
+  set own [drive_size $master]
+  if {$own eq ""} {
+    return ""
+  }
+  lassign $own function flavour size
+  set pins [port_names [lindex [get_lib_cells */$master] 0]]
+  set best ""
+  set best_size 1e30
+  foreach lib_cell [get_lib_cells */${function}x*_ASAP7_75t_$flavour] {
+    set other [drive_size [get_property $lib_cell name]]
+    if {$other eq "" || [lindex $other 0] ne $function || [get_property $lib_cell dont_use]} {
+      continue
+    }
+    set other_size [lindex $other 2]
+    if {$other_size >= $size * $factor && $other_size < $best_size &&
+        [port_names $lib_cell] eq $pins} {
+      set best $lib_cell
+      set best_size $other_size
+    }
+  }
+  return $best
+}
+
+# Worst load-pin slew of each net driven by a cell outside the clock network, as driver -> ps.
+# Each net is looked up once: a scan-enable net has thousands of loads.
+proc slow_drivers {target} {
+  set nets {}
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $target || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      continue
+    }
+    set name [get_full_name $net]
+    if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
+      dict set nets $name $slew
+    }
+  }
+  set found {}
+  dict for {name slew} $nets {
+    foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[dict exists $::clock_cells [$inst getName]]} {
+        continue
+      }
+      if {![dict exists $found $inst] || [dict get $found $inst] < $slew} {
+        dict set found $inst $slew
+      }
+    }
+  }
+  return $found
+}
+
+proc resize_round {} {
+  set target $::env(ECO_SLEW_TARGET_PS)
+  set drivers [slow_drivers $target]
+  puts $::summary "resize: [dict size $drivers] drivers of nets over $target ps"
+  # The worst ECO_RESIZE_MAX_CELLS only, so that the new wires stay few
+  set ranked [lsort -real -decreasing -stride 2 -index 1 $drivers]
+  set limit [expr {2 * $::env(ECO_RESIZE_MAX_CELLS)}]
+  if {[llength $ranked] > $limit} {
+    puts $::summary "resize: [expr {([llength $ranked] - $limit) / 2}] drivers beyond ECO_RESIZE_MAX_CELLS left as they are"
+    set ranked [lrange $ranked 0 [expr {$limit - 1}]]
+  }
+  set chosen {}
+  foreach {inst slew} $ranked {
+    set factor [expr {max($::env(ECO_RESIZE_DRIVE_STEP), $slew / $target)}]
+    set cell [larger_cell $inst $factor]
+    if {$cell eq ""} {
+      puts $::summary [format "resize: %s (%s, %.1f ps) has no larger size" [$inst getName] [[$inst getMaster] getName] $slew]
+      continue
+    }
+    dict set chosen $inst [list $cell $slew]
+  }
+  if {[dict size $chosen] == 0} {
+    return 0
+  }
+  set snapshot [placement_snapshot]
+  set locations {}
+  foreach inst [$::block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  dict for {inst entry} $chosen {
+    lassign $entry cell slew
+    set old [[$inst getMaster] getName]
+    replace_cell [sta_inst $inst] $cell
+    puts $::summary [format "resize: %s %s -> %s (%.1f ps)" [$inst getName] $old [get_property $cell name] $slew]
+  }
+  legalize_changed $snapshot
+  # Every net on a cell that changed its master or its place loses its wires and is routed again
+  set nets {}
+  set moved 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $chosen $inst] || [dict get $locations $name] ne [$inst getLocation]} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets $net 1
+        }
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  puts $::summary "resize: [dict size $chosen] cells resized, $moved changed, [dict size $nets] nets routed again"
+  set reports $::env(BUILD)/eco/reports
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+    -drc_report_iter_step 10 -verbose 1
+  set violations 0
+  if {[file exists $reports/route_drc.rpt]} {
+    set stream [open $reports/route_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+  }
+  puts $::summary "router_violations $violations"
+  if {![design_is_routed]} {
+    error "eco: detailed route left unrouted nets"
+  }
+  # The extraction runs in a session of its own on a copy of the database: extract_parasitics
+  # drops the router's patches from the database it reads, and this one is written later.
+  set copy $::env(BUILD)/eco/resized.odb
+  set spef $::env(BUILD)/eco/resized.spef
+  write_db $copy
+  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef [info nameofexecutable] -no_init -exit flow/extract.tcl \
+    >& $::env(BUILD)/eco/extract.log
+  read_extracted $spef
+  return [dict size $chosen]
+}
+
+proc vt_rounds {} {
+  for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    set kept 0
+    foreach kind {setup skew hold slew} {
+      lassign [${kind}_round] swapped undone
+      puts $::summary "round $round $kind: $swapped swaps kept, $undone undone"
+      incr kept $swapped
+      timing_summary "round$round"
+    }
+    if {$kept == 0} {
+      break
+    }
   }
 }
+
+timing_summary routed
+set resized [resize_round]
+if {$resized} {
+  timing_summary resized
+} else {
+  puts $summary "router_violations unchanged: no cell moved and no wire changed"
+}
+vt_rounds
 
 # Cells that end in another flavour, by the flavour they left and the one they took
 set moves {}
@@ -596,7 +771,6 @@ dict for {name old} $swaps {
   }
 }
 puts $summary "vt_swapped_cells [tcl::mathop::+ 0 {*}[dict values $moves]] $moves"
-puts $summary "router_violations unchanged: no cell moved and no wire changed"
 write_db $eco_dir/$::env(DESIGN).odb
 
 # Timing after the ECO on a new extraction of the same wires
