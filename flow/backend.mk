@@ -59,8 +59,12 @@ export ECO_HOLD_MARGIN_PS   ?= 5
 # Rounds until one keeps no swap: p12's third round still kept 2 swaps (-5.0 to -4.3 ps), and one
 # more round on its ECO database took setup to +1.7 ps (trial p12s)
 export ECO_ROUNDS           ?= 6
-# A cell is swapped only where its slack in the other check exceeds that check's margin by this
-export ECO_SWAP_HEADROOM_PS ?= 10
+# A cell is swapped only where its slack in the other check exceeds that check's margin by this.
+# The undo step times the other check after each round and undoes what misses its margin, so the
+# headroom only narrows the candidates. At 10 ps, run p16's ECO stopped at -5.9 ps, its worst path
+# launched by an LVT register with 12.6 ps of hold slack (15.1 needed); at 5 ps the same routed
+# database reached -1.2 ps with hold unchanged (+17.0 ps SS, +5.1 ps FF; trial testH).
+export ECO_SWAP_HEADROOM_PS ?= 5
 # Useful skew: the delay that one flavour step of a clock buffer is taken to add at SS (the SS
 # Liberty gives a BUFx4 23.5, 27.7 and 35.2 ps in SLVT, LVT and RVT at 10 ps slew and 2.9 fF), the most
 # that a register on a port path may then lie after the registers' mean (signoff's clocks check
@@ -70,7 +74,7 @@ export ECO_SKEW_PORT_PS     ?= 40
 export ECO_SKEW_MAX_SINKS   ?= 64
 # Slew by size: the target for a net's worst load pin, 20 ps under the Liberty limit of 320 ps at
 # SS, for the change that routing a net again brings; the least drive step of a resized driver;
-# and the most drivers resized, so that few wires change (p14 had one net over 320 ps)
+# and the most drivers resized, so that few cells move (p14 had one net over 320 ps)
 export ECO_SLEW_TARGET_PS    ?= 300
 export ECO_RESIZE_DRIVE_STEP ?= 2
 export ECO_RESIZE_MAX_CELLS  ?= 40

@@ -1,6 +1,6 @@
 # ECO stage: the last setup, hold and slew repair on the routed database
-# First, the drivers of nets whose slew lies near its limit take a larger size, and only their own
-# nets are routed again (``resize_round``); with no such net, no cell moves and no wire changes.
+# First, the drivers of nets whose slew lies near its limit take a larger size, and the block is
+# routed again on its guides (``resize_round``); with no such net, no cell moves and no wire changes.
 # Then every change is a Vt swap, which puts a cell's other Vt flavour in its place. The flavours
 # share footprint, pins and metal and differ only in their implant layers, so every wire stays as
 # routed and the extraction still holds for every net. The ECO that resized cells and added hold
@@ -578,7 +578,10 @@ proc skew_round {} {
 # Slew by size, ahead of the swaps: the drivers of nets with a load pin over ECO_SLEW_TARGET_PS
 # (at either corner, in func mode) take a larger size of their own function and flavour, with at
 # least ECO_RESIZE_DRIVE_STEP times the drive, or more where the net's slew lies further over the
-# target. Only they are legalized, every other cell stays fixed, and only their own nets are routed
+# target. Only they are legalized, every other cell stays fixed, and their own nets lose their
+# wires. The detailed router has no incremental mode here: on run p16's database it routed the
+# whole block again on the global-route guides (pin access 6 min, routing 17.5 min at 10 threads,
+# 0 violations), so the Vt swaps that follow read a new extraction of every net.
 # again. Run p14 kept 7 pins of one net at 324.4 ps at SS, against the limit of 320 ps, after its
 # driver (a BUFx2 to 11 loads) had taken the fastest flavour, which was all the swaps could give.
 proc drive_size {master} {
@@ -656,7 +659,7 @@ proc resize_round {} {
   set target $::env(ECO_SLEW_TARGET_PS)
   set drivers [slow_drivers $target]
   puts $::summary "resize: [dict size $drivers] drivers of nets over $target ps"
-  # The worst ECO_RESIZE_MAX_CELLS only, so that the new wires stay few
+  # The worst ECO_RESIZE_MAX_CELLS only, so that few cells move
   set ranked [lsort -real -decreasing -stride 2 -index 1 $drivers]
   set limit [expr {2 * $::env(ECO_RESIZE_MAX_CELLS)}]
   if {[llength $ranked] > $limit} {
@@ -711,7 +714,7 @@ proc resize_round {} {
     }
   }
   global_route -end_incremental
-  puts $::summary "resize: [dict size $chosen] cells resized, $moved changed, [dict size $nets] nets routed again"
+  puts $::summary "resize: [dict size $chosen] cells resized, $moved changed, [dict size $nets] nets without wires"
   set reports $::env(BUILD)/eco/reports
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
     -drc_report_iter_step 10 -verbose 1
