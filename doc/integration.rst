@@ -155,16 +155,18 @@ to the link timing above and to the agents' 350 ps budgets.
      - mean clock arrival at the registers, from the ``clk`` pin
      - where the final run reports it
    * - SS (0.63 V, 100 C)
-     - to be measured at the final run
+     - 322.0 ps in release 1.0 (run p16e)
      - ``clock_mean_ps`` in ``summary_func_ss.rpt``
+   * - TT
+     - 247.3 ps (signoff's clocks check on the same layout; no TT view is written)
+     - signoff's figure ``clock_arrival_clk_func_TT_ns``
    * - FF
-     - to be measured at the final run
+     - 208.9 ps in release 1.0
      - ``clock_mean_ps`` in ``summary_func_ff.rpt``
 
-No final run exists yet. The detailed-route database of run p11, on extracted wires before its
-ECO stage, gives a mean of 341.5 ps at SS and 221.1 ps at FF, with 24 of 8,273 port registers more
-than 30 ps from the mean at SS and none at FF, at most 36.1 ps off. The chip can plan its tree
-around latencies of that order, and must take the figures from the final run's views.
+In release 1.0 every port register lies within 21.0 ps of the mean at SS, 17.7 ps at TT and
+19.2 ps at FF (signoff's port-skew items, 8,274 port registers), inside the 30 ps that the chip
+may assume, and the register skew is 44.1 ps. The chip plans its tree with the views' means.
 
 Straps
 ======
@@ -227,10 +229,9 @@ Static IR drop adds between levels, so the limit is shared out. This level's sha
 supply per rail (21 mV at 0.7 V), from the M9 straps down to the worst cell, with every macro taken
 at 1.5 mW. The chip's grid must bring the supply to the stop's M9 straps within its own total limit
 less that 3%. The plan estimated about 60 mW at TT under the sustained workload. signoff's power
-and ir checks on run p11's final layout, which is not signed off, give 191 mW on the bench's
-workload (160.9 mW of cells and 30 mW for the 20 macros at their assumed 1.5 mW), about 270 mA
-per rail at 0.7 V, and a worst static drop of 14.4 mV on VDD and 12.4 mV on VSS with the M9
-straps as ideal supplies.
+and ir checks on release 1.0 (run p16e) give 190.5 mW on the bench's workload (30 mW of it for
+the 20 macros at their assumed 1.5 mW), about 270 mA per rail at 0.7 V, and a worst static drop
+of 13.7 mV (1.96%) on VDD and 10.7 mV (1.53%) on VSS with the M9 straps as ideal supplies.
 
 Hand-off views
 ==============
@@ -319,53 +320,33 @@ macro in the trial on the placed database, so they do not rest on the macros' vi
    * - figure
      - state
    * - clock latency at SS and FF
-     - 322.5 ps at SS and 210.0 ps at FF in the views of run p14 (``clock_mean_ps``); 316.8 and
-       206.1 ps in run p13's; 339.0 and
-       219.3 ps in run p12's, 341.3 and 221.0 ps in run p11's; none of them is signed off
+     - 322.0 ps at SS and 208.9 ps at FF in the views of release 1.0 (``clock_mean_ps``)
    * - port registers within 30 ps of the mean
-     - not met after detailed route in run p11 (24 beyond it at SS, none at FF), to be measured
-       at the final run
+     - met in release 1.0: 21.0 ps at worst (SS)
    * - static IR drop per rail
-     - 13.6 mV (VDD) and 10.8 mV (VSS) by signoff's ir check on run p14's final layout, 14.4 and
-       12.4 mV on run p11's; neither is signed off
+     - 13.7 mV (VDD) and 10.7 mV (VSS) by signoff's ir check on release 1.0, with the macros
+       at 1.5 mW each
    * - DRC and LVS of the GDS
-     - both pass in signoff's full run on p11's final layout (DRC on 64 of 320 windows, LVS with
-       the macros as black boxes); the run's verdict is SIGNOFF FAIL on other checks
+     - both pass in signoff's full run on release 1.0: DRC on 64 of the die's 320 windows (0 on
+       the 258 judged rules; 42,836 markers in 17 rules that stock blocks break too, not judged),
+       LVS with the macros as black boxes and the cells' metal traced to their pins
    * - abutment check on the final LEF
-     - passed on the LEF of run p11's final layout (``make views``); that run is not signed off
+     - passed on the LEF of release 1.0 (``make views``): 1,296 ring pairs, 1,296 agent pins in
+       8 buses
 
 Open items that integration has to know
 =======================================
 
-The block is not signed off. The rows of ``signoff/pending``, with what each means from outside:
+Release 1.0 (tag ``v1.0``, run p16e) is signed off, and ``signoff/pending`` is empty. What the
+chip still has to allow for:
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure in run p11
-     - what it means for the chip
-   * - setup at SS
-     - -75.9 ps on 422 endpoints inside the block (lane-buffer link lookup); -7.9 ps on one
-       endpoint after the Vt-swap ECO on the same routed database (trial p11e); run p12: -4.3 ps
-       on one endpoint inside the block; run p14: met, +2.1 ps, and no longer a pending row
-     - inside the block only: no port arc misses its budget. The clock must not be planned above
-       1.0 GHz at SS on these views.
-   * - hold at FF and TT
-     - -11.5 ps at FF and -5.4 ps at TT on one input register (``ring_w_cw0_flit[19]``) after
-       p11's ECO; every hold item passes after the Vt-swap ECO (trial p11e)
-     - an input arc of the west ring edge: the neighbour's output must not arrive earlier than
-       the budget assumes until a full run closes it. Run p13: -2.45 ps at SS on one input arc of
-       the east ring edge (``ring_e_ccw0_flit[15]`` to ``u_input_ccw0.arrive_target[2]``), which
-       the flow's ECO had timed as met (the SDC was read before the SPEF; now after it). Run
-       p14: met, +4.3 ps, and no longer a pending row
-   * - clock-pin slew at TT
-     - up to 110.9 ps on 2,327 of 16,969 register pins, against 60 ps; run p12: up to 163.6 ps
-       on 1,155 pins; run p13: up to 115.6 ps on 10 pins of one leaf; run p14: 121.8 ps on the
-       same 10 pins
-     - inside the block; it widens the registers' setup and hold windows and is part of the
-       setup and hold figures of the views
-   * - data-pin slew
-     - up to 330 ps against 320 ps on 24 pins at FF; run p13: up to 392.8 ps on 259 pins at SS,
-       none at TT and FF; run p14: up to 324.4 ps on 7 pins of one net at SS
-     - inside the block, on high-fanout nets; no port pin is among them
+- Timing margin: setup at SS is met by 1.0 ps and hold at FF by 5.1 ps inside the block, after
+  the 25 ps setup and 8 ps hold uncertainties. The clock must not be planned above 1.0 GHz at
+  SS on these views, and the chip's OCV on the block adds to its own.
+- The macros: every path through a ``fakeregfile_64x64`` rests on its typical-only view with a
+  10% derate, their power and IR share on the assumed 1.5 mW each, and they ship no layout.
+- The bench on the final netlist runs without cell or wire delays (bypass 4 cycles, buffer 5,
+  0.926 flits per cycle per lane), so it shows the netlist's cycle behaviour; the timing stands
+  in the slack figures.
+- Earlier runs' open rows (setup, hold, clock-pin slew and data-pin slew in runs p11 to p14) are
+  closed in release 1.0; their records are in ``runs/``.

@@ -310,7 +310,51 @@ empty until routing is reached.
      - not read
      - not read
      - `p14.rst`
+   * - p16
+     - 7b942fd
+     - signoff (stopped after 22 checks)
+     - -5.9
+     - -0.0072
+     - +5.1
+     - 0
+     - 0
+     - 78,464
+     - 12,655
+     - `p16.rst`
+   * - testH
+     - ECO headroom 5 ps on p16's routed database
+     - ECO
+     - -1.2
+     - -0.0012
+     - +5.1
+     - 0
+     - 0
+     - not read
+     - not read
+     - `p16.rst`
+   * - p16r
+     - 1bbe898 on p16's routed database
+     - ECO (ended by the kernel for want of memory)
+     - -7.8 (first round)
+     - -0.023
+     - not read
+     - 0
+     - 0
+     - not read
+     - not read
+     - `p16.rst`
+   * - p16e
+     - 327120a (signoff at f90c68e) on p16's routed database
+     - signoff
+     - +1.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 78,464
+     - 12,655
+     - `p16.rst`
 
-The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
+The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``
 draws the routed wires from a GDS.

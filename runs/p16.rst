@@ -139,3 +139,96 @@ every guide and routed the whole block again (pin access 6 min, routing 17.5 min
 session then held 31 GB; when run p16e's detailed route started beside it, the kernel ended it
 for want of memory (``Out of memory: Killed process ... openroad.bin``), and it left no result.
 Two ECOs with a detailed route do not fit side by side in 47 GB.
+
+p16e: the ECO of 327120a (resize, then Vt swaps at a headroom of 5 ps)
+======================================================================
+
+``make signoff THREADS=10`` in a clean clone of 327120a, with p16's stage folders up to detailed
+route copied in (their inputs are unchanged, so make found them up to date). Before its signoff
+began the clone was brought to f90c68e, which changes only ``signoff/pending`` and this record;
+no stage reads either. The resize step gave p16r's changes to the digit (six drivers over 300 ps,
+three without a larger size: two OAI21x1 and a hold buffer)::
+
+  resize: 6 drivers of nets over 300 ps
+  resize: hold24297 (HB4xp67_ASAP7_75t_R, 376.8 ps) has no larger size
+  resize: place12809 BUFx2_ASAP7_75t_L -> BUFx4_ASAP7_75t_L (320.0 ps)
+  resize: place10712 BUFx10_ASAP7_75t_SL -> BUFx24_ASAP7_75t_SL (312.9 ps)
+  resize: _091989_ INVx1_ASAP7_75t_L -> INVx2_ASAP7_75t_L (300.5 ps)
+  router_violations 0
+  resized  ss wns_ps -48.3 tns_ps -2978.7 whs_ps 10.9 ths_ps 0.0
+
+The block's second detailed route (19 min 21 s of routing at 10 threads, peak 35.2 GB) ended with
+0 violations, 984,796 um of wire and 1,052,007 vias. The Vt rounds then swapped 1,304 cells
+(1,267 from LVT to SLVT) and 10 clock buffers::
+
+  round1   ss wns_ps -7.8 tns_ps -13.7
+  round2   ss wns_ps -3.0 tns_ps -3.0
+  round4   ss wns_ps -1.2 tns_ps -1.2
+  round5   ss wns_ps 0.6 tns_ps 0.0
+  eco      ss wns_ps 1.0 tns_ps 0.0 whs_ps 10.9 ths_ps 0.0
+  eco      ff wns_ps 206.7 tns_ps 0.0 whs_ps 5.1 ths_ps 0.0
+  eco setup 0 hold 0 slew 0 capacitance 0
+
+Against p16's own ECO on the same first route: -5.9 ps and 2 failing endpoints there, +1.0 ps
+and none here; hold +10.9 / +5.1 ps (p16: +17.0 / +5.1 ps); no slew or capacitance miss.
+
+Final layout: 78,464 cells, 12,655.4 um2, 58.6% utilization, 323,587 filler cells, GDS
+153,014,864 bytes. ``runs/p16e_routed.png`` is drawn from this GDS by ``scripts/routed_picture.py``.
+
+Views (one OpenROAD session a corner; the abutment check passed on their LEF: 1,296 ring pairs,
+1,296 agent pins in 8 buses)::
+
+  func ss wns_ps 1.0 tns_ps 0.0 whs_ps 13.6 ths_ps 0.0 clock_mean_ps 322.0 port_arcs_through_macro no
+  func ff wns_ps 208.6 tns_ps 0.0 whs_ps 5.1 ths_ps 0.0 clock_mean_ps 208.9 port_arcs_through_macro no
+
+  ringstop.gds           153,014,864 bytes
+  ringstop.lef               652,174
+  ringstop_pins.txt          402,507
+  ringstop.v              11,201,397
+  ringstop_func_ss.lib     3,273,317
+  ringstop_func_ff.lib     3,269,939
+  ringstop_ss.spef       186,598,019   (one extraction, copied for both corners)
+  ringstop_ff.spef       186,598,019
+  ringstop_func.sdc        1,772,346
+  ringstop_shift.sdc       1,756,642
+
+Signoff
+-------
+
+signoff's full run, with ``signoff/pending`` empty, gave **SIGNOFF PASS**::
+
+  PASS  electrical   13 of 13 items passed, 408 s
+  PASS  slack        36 of 36 items passed, 410 s
+  PASS  exceptions   3 of 3 items passed, 2559 s
+  PASS  clocks       10 of 10 items passed, 2560 s
+  figures: bench_lane_throughput=0.926 ... bench_bypass_latency=4 bench_buffer_latency=5 synth_cells=64106 ... cell_area_um2=12655 wire_length_um=9.848e+05 power_mw=190.51 period_ns=1 setup_slack_ns=0.000992 hold_slack_ns=0.005118 timed_endpoints=75718 exceptions=2 excepted_endpoints=0 ring_edge_ratio=1.25
+  SIGNOFF PASS ringstop: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Worst slack per mode and corner (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``, ns), TNS 0
+everywhere::
+
+  func   SS setup 0.0010 hold 0.0165    shift  SS setup 4.0010 hold 0.0165
+  func   TT setup 0.1441 hold 0.0108    shift  TT setup 4.1441 hold 0.0108
+  func   FF setup 0.2102 hold 0.0051    shift  FF setup 4.2102 hold 0.0051
+
+Clocks: worst clock-pin slew at TT 43.4 ps (limit 60) on
+``u_switch.gen_slice[0].gen_lane_output[0].flit_q[7]/CLK``, the leaf that reached 121.8 ps in
+p14; port skew 21.0 ps at SS, 17.7 ps at TT, 19.2 ps at FF (limit 50 ps in func mode), no port
+register over; clock skew 44.1 ps; mean arrival 322.0 ps at SS, 247.3 ps at TT, 208.9 ps at FF.
+Electrical: worst data-pin slew 308.5 ps at SS (limit 320), capacitance 17.9 fF (limit 23.0).
+IR drop 13.7 mV (1.96%) on VDD and 10.7 mV (1.53%) on VSS; power 190.51 mW. Routing: 0
+violations, 0 opens of 81,471 signal nets, 984,797 um, 1,052,007 vias. DRC: 0 on the 258 judged
+rules in 64 of 320 windows (42,836 markers in 17 rules that stock blocks break too, not judged).
+LVS passes with the macros as black boxes. Gatesim on the final netlist (without cell or wire
+delays): bypass 4 cycles, buffer 5 cycles, 0.926 flits per cycle per lane. ``runs/signoff.csv``
+holds the run's figures (generated by ``signoff run --record``).
+
+The own checks on the final layout (``make signoff``): SCAN SHIFT PASS (16 chains flushed with
+2,154 bits each at 5.0 ns), XRESET PASS (24 control output bits known through 4 reset cycles and
+20 cycles after release), VT SHARE PASS (SLVT 11.8% of 78,464 cells), FLOORPLAN CHECK PASS (11
+rules).
+
+What stands open: the margins are thin (setup +1.0 ps at SS, hold +5.1 ps at FF), and the first
+global route did not repeat between p15 and p16 from the same tree database, so a rerun of this
+commit from an empty build folder may land on either side of the setup limit. No such rerun has
+been made.
