@@ -232,3 +232,9 @@ What stands open: the margins are thin (setup +1.0 ps at SS, hold +5.1 ps at FF)
 global route did not repeat between p15 and p16 from the same tree database, so a rerun of this
 commit from an empty build folder may land on either side of the setup limit. No such rerun has
 been made.
+
+After it, ``signoff run signoff/ringstop.toml --release`` on the same clone and layout, in a
+folder of its own::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ringstop: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
