@@ -221,7 +221,7 @@ come from it. The checks that had ended, in the order signoff printed them::
 
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock folder beside the run's clone, so nothing was compared)
   N/A   antenna      the kit has no antenna rules
   PASS  design       14 of 14 items passed, 88 s
   PASS  size         2 of 2 items passed, 94 s
