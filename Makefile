@@ -20,7 +20,8 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/setup.tcl flow/floorplan_stage.tcl flow
                    flow/settings.mk constraints/func.sdc
 GLOBAL_INPUTS    = $(FLOORPLAN_DB) flow/setup.tcl flow/global_place.tcl flow/scan.tcl flow/settings.mk \
                    constraints/func.sdc
-PLACE_INPUTS     = $(GLOBAL_DB) flow/setup.tcl flow/place.tcl flow/settings.mk constraints/func.sdc
+PLACE_INPUTS     = $(GLOBAL_DB) flow/setup.tcl flow/place.tcl flow/mirroring.tcl flow/mirror_session.tcl \
+                   flow/settings.mk constraints/func.sdc
 
 # Settings that a stage reads, whether from flow/settings.mk, flow/backend.mk or make's command line
 synth_VARS        := INJ_DEPTH VT_FLAVOURS DESIGN_JSON
@@ -108,7 +109,8 @@ ci:
 	  test $$? -ne 0 && grep -q "^FAIL routing_settings" $(BUILD)/check/settings_m8.log
 	$(MAKE) --no-print-directory check-xreset check-vt FIGURES_DB=$(GLOBAL_DB)
 	$(MAKE) --no-print-directory check-abutment-cases
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) --no-print-directory check-repeat-cases
+	@echo "ci: 9 passed, 0 failed"
 
 # Lock, design and bench, coverage, and mutants, side by side with three threads each. A failed
 # run fails the target once all three have ended. An OPEN verdict exits 0 while its misses stand

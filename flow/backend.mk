@@ -50,11 +50,14 @@ export SKIP_REPAIR_TIMING   ?= 0
 export ROUTING_ADJUSTMENT   := 0.25
 export DETAILED_ROUTE_ITERATIONS ?= 64
 # ECO: Vt swaps on the routed database. A swap for setup must leave the cell's hold slack at the
-# hold margin, one for hold its setup slack at the setup margin. The margins cover the difference
-# between the flow's timing and signoff's on the same extraction: setup agreed to 0.1 ps and hold
-# at FF differed by 2.4 ps in run p11 (-9.1 ps in the flow, -11.5 ps in signoff), and signoff
-# also times hold at TT, which the flow does not.
+# hold margin, one for hold its setup slack at the setup margin. The stage ends with each margin
+# against what it reached (ECO MET or ECO SHORT in its summary and on make's output).
+# Setup margin: the flow's setup at SS agreed with signoff's to 0.1 ps on the same extraction in
+# run p11, and both read +1.0 ps on run p16e's layout; 2 ps covers that with room to spare.
 export ECO_SETUP_MARGIN_PS  ?= 2
+# Hold margin: hold at FF differed by 2.4 ps between the flow and signoff in run p11 (-9.1 ps in
+# the flow, -11.5 ps in signoff), and signoff also times hold at TT, which the flow does not; 5 ps
+# is twice the difference seen. The stage adds the port budgets' reference-register offset to it.
 export ECO_HOLD_MARGIN_PS   ?= 5
 # Rounds until one keeps no swap: p12's third round still kept 2 swaps (-5.0 to -4.3 ps), and one
 # more round on its ECO database took setup to +1.7 ps (trial p12s)
@@ -95,18 +98,19 @@ FINAL_DB  := $(BUILD)/final/$(DESIGN).odb
 
 BACKEND_COMMON = flow/setup.tcl flow/settings.mk flow/repair.tcl constraints/func.sdc
 CTS_INPUTS     = $(PLACE_DB) $(BUILD)/place/scan_chains.txt $(BACKEND_COMMON) flow/cts.tcl flow/clock_balance.tcl \
-                 flow/scan.tcl scripts/clock_report.tcl
+                 flow/scan.tcl flow/steps.tcl flow/mirroring.tcl flow/mirror_session.tcl scripts/clock_report.tcl
 GROUTE_INPUTS  = $(CTS_DB) $(BACKEND_COMMON) flow/groute.tcl flow/route_layers.tcl flow/clock_balance.tcl \
-                 scripts/clock_report.tcl \
+                 flow/steps.tcl scripts/clock_report.tcl \
                  scripts/route_demand.tcl
-ROUTE_INPUTS   = $(GROUTE_DB) $(BACKEND_COMMON) flow/droute.tcl flow/route_layers.tcl scripts/clock_report.tcl
+ROUTE_INPUTS   = $(GROUTE_DB) $(BACKEND_COMMON) flow/droute.tcl flow/route_layers.tcl flow/steps.tcl \
+                 scripts/clock_report.tcl
 ECO_INPUTS     = $(ROUTE_DB) $(BUILD)/route/$(DESIGN).spef $(BACKEND_COMMON) flow/eco.tcl flow/route_layers.tcl \
-                 flow/extract.tcl scripts/clock_report.tcl
+                 flow/extract.tcl flow/steps.tcl scripts/clock_report.tcl
 FINAL_INPUTS   = $(ECO_DB) $(BACKEND_COMMON) flow/final.tcl
 
 RUN_OPENROAD = SDC=constraints/func.sdc $(OPENROAD) -no_init -exit
 
-.PHONY: cts groute route eco final views clock_branches
+.PHONY: cts groute route eco final views clock_branches repeat check-repeat-cases
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(CTS_DB),$(RUN_OPENROAD) flow/cts.tcl)
@@ -123,10 +127,42 @@ route: groute
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(ECO_DB),$(RUN_OPENROAD) flow/eco.tcl)
 	@cat $(BUILD)/eco/reports/summary.rpt
+	@grep "^ECO SHORT" $(BUILD)/eco/reports/summary.rpt || echo "eco: every margin met"
 
 final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(FINAL_DB),$(RUN_OPENROAD) flow/final.tcl)
 	@cat $(BUILD)/final/reports/summary.rpt
+
+# Repeat test: one stage run again from a copy of its input database into a second build folder,
+# at the same thread count, and compared with the first run step by step:
+# make repeat STAGE=groute REPEAT_BUILD=/path THREADS=n (STAGE cts, groute, route or eco)
+REPEAT_BUILD ?= $(BUILD)_repeat
+repeat:
+	@OPENROAD="$(OPENROAD)" scripts/repeat_stage.sh $(STAGE) $(BUILD) $(REPEAT_BUILD)
+
+# The comparison must pass on a copy of a prepared stage folder, and fail where one cell of the copy
+# has moved, where a step record is missing and where a folder holds none
+REPEAT_CASE := tests/cases/repeat/first
+check-repeat-cases:
+	@rm -rf $(BUILD)/check/repeat && mkdir -p $(BUILD)/check/repeat
+	@cp -r $(REPEAT_CASE) $(BUILD)/check/repeat/same
+	@cp -r $(REPEAT_CASE) $(BUILD)/check/repeat/moved
+	@sed -i 's/( 54000 21600 ) FS/( 54216 21600 ) FS/' $(BUILD)/check/repeat/moved/steps/01_scan_enable_tree.def
+	@cp -r $(REPEAT_CASE) $(BUILD)/check/repeat/short
+	@rm $(BUILD)/check/repeat/short/steps/02_first_route.segments
+	@mkdir -p $(BUILD)/check/repeat/empty/steps $(BUILD)/check/repeat/empty/reports
+	@scripts/compare_stage.sh $(REPEAT_CASE) $(BUILD)/check/repeat/same | grep -q "^REPEAT IDENTICAL" || \
+	  { echo "check-repeat-cases: a copy did not compare identical"; exit 1; }
+	@for case in moved:"REPEAT DIFFERS: first at steps/01_scan_enable_tree.def" short:"REPEAT DIFFERS: the step records differ" \
+	             empty:"REPEAT FAILED: no step records"; do \
+	  name=$${case%%:*}; pattern=$${case#*:}; \
+	  scripts/compare_stage.sh $(REPEAT_CASE) $(BUILD)/check/repeat/$$name > $(BUILD)/check/repeat/$$name.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q "$$pattern" $(BUILD)/check/repeat/$$name.log; then \
+	    echo "check-repeat-cases: $$name fails as planted"; \
+	  else \
+	    echo "check-repeat-cases: $$name was not caught"; cat $(BUILD)/check/repeat/$$name.log; exit 1; \
+	  fi; \
+	done
 
 # Hand-off views
 # One session for each corner, so that each timing view holds only its own corner's delays, and

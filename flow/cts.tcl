@@ -4,9 +4,13 @@ source flow/setup.tcl
 source scripts/clock_report.tcl
 source flow/repair.tcl
 source flow/scan.tcl
+source flow/steps.tcl
+source flow/mirroring.tcl
 set cts_dir $::env(BUILD)/cts
+set stage_dir $cts_dir
 set reports $cts_dir/reports
 file mkdir $reports
+set summary [open $reports/summary.rpt w]
 set block [ord::get_db_block]
 
 # Clock wires
@@ -238,7 +242,9 @@ if {!$::env(SKIP_REPAIR_TIMING)} {
   hold_repair
 }
 legalize_changed $before_repair
-optimize_mirroring
+step_record repair def
+mirror_in_own_session $cts_dir
+step_record mirroring def
 check_placement -verbose
 global_connect
 check_supplies
@@ -251,7 +257,6 @@ report_clock_skew > $reports/skew.rpt
 report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew cap fanout} \
   -format full_clock_expanded > $reports/setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded > $reports/hold_ff.rpt
-set summary [open $reports/summary.rpt w]
 puts $summary [format "before_repair wns_ss_ps %.1f tns_ss_ps %.1f whs_ff_ps %.1f ths_ff_ps %.1f" {*}$before]
 foreach corner {ss ff} {
   puts $summary [format "%s wns_ps %.1f tns_ps %.1f whs_ps %.1f ths_ps %.1f" $corner \

@@ -4,6 +4,7 @@ set stage_dir $::env(BUILD)/route
 set ::clock_tree_built 1
 source flow/setup.tcl
 source scripts/clock_report.tcl
+source flow/steps.tcl
 set reports $stage_dir/reports
 file mkdir $reports
 set summary [open $reports/summary.rpt w]
@@ -35,6 +36,7 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 puts $summary "router_violations $violations"
 write_db $stage_dir/$::env(DESIGN).odb
+step_record detailed_route def
 if {![design_is_routed]} {
   error "detailed route left unrouted nets"
 }

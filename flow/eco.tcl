@@ -12,7 +12,9 @@ source flow/setup.tcl
 source scripts/clock_report.tcl
 source flow/route_layers.tcl
 source flow/repair.tcl
+source flow/steps.tcl
 set eco_dir $::env(BUILD)/eco
+set stage_dir $eco_dir
 set reports $eco_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -243,25 +245,59 @@ proc setup_round {} {
 # Hold, at SS and FF with scan_en free so that the shift paths count: on each failing path, the
 # cells with the most setup slack go one flavour slower, one cell for each 3 ps that the path
 # lacks, since one step adds about that much to a small cell at FF
+# An endpoint whose path has no such cell, and none that another endpoint's path already took, is
+# counted, with what stopped each of its cells (the slowest flavour already, or too little setup
+# slack), and the worst five go into the summary.
 proc hold_round {} {
   hold_free
   set chosen {}
+  set stuck {}
   foreach corner {ff ss} {
     foreach entry [failing_paths min $corner $::hold_margin] {
       lassign $entry end_name cells
-      set lacking [expr {$::hold_margin - [end_slack $end_name slack_min]}]
+      set end_slack [end_slack $end_name slack_min]
+      set lacking [expr {$::hold_margin - $end_slack}]
       set wanted [expr {max(1, int(ceil($lacking / 3.0)))}]
       set ranked {}
+      set slowest 0
+      set tight 0
+      set taken 0
       foreach inst $cells {
-        if {[flavour_step $inst -1] ne "" && ![dict exists $chosen $inst]} {
+        if {[flavour_step $inst -1] eq ""} {
+          incr slowest
+        } elseif {[dict exists $chosen $inst]} {
+          incr taken
+        } else {
           set slack [cell_slack $inst slack_max]
           if {$slack >= $::setup_margin + $::headroom} {
             lappend ranked [list $inst $slack]
+          } else {
+            incr tight
           }
         }
       }
+      if {[llength $ranked] == 0 && $taken == 0 && ![dict exists $stuck $end_name]} {
+        dict set stuck $end_name [list $corner $end_slack [llength $cells] $slowest $tight]
+      }
       foreach candidate [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$wanted - 1}]] {
         dict set chosen [lindex $candidate 0] 1
+      }
+    }
+  }
+  if {[dict size $stuck]} {
+    puts $::summary "hold: [dict size $stuck] endpoints under the hold margin without a candidate cell"
+    set listed 0
+    foreach {end_name entry} [lsort -real -stride 2 -index {1 1} $stuck] {
+      lassign $entry corner slack count slowest tight
+      if {[lindex $end_name 0] eq "port"} {
+        set end_text [lindex $end_name 1]
+      } else {
+        set end_text "[get_full_name [lindex $end_name 1]]/[lindex $end_name 2]"
+      }
+      puts $::summary [format "hold: no candidate for %s at %s, %.2f ps: %d cells, %d at the slowest flavour, %d with under %.1f ps of setup slack" \
+        $end_text $corner $slack $count $slowest $tight [expr {$::setup_margin + $::headroom}]]
+      if {[incr listed] == 5} {
+        break
       }
     }
   }
@@ -748,6 +784,7 @@ proc vt_rounds {} {
       incr kept $swapped
       timing_summary "round$round"
     }
+    step_record round$round cells
     if {$kept == 0} {
       break
     }
@@ -758,6 +795,7 @@ timing_summary routed
 set resized [resize_round]
 if {$resized} {
   timing_summary resized
+  step_record resize def
 } else {
   puts $summary "router_violations unchanged: no cell moved and no wire changed"
 }
@@ -775,6 +813,7 @@ dict for {name old} $swaps {
 }
 puts $summary "vt_swapped_cells [tcl::mathop::+ 0 {*}[dict values $moves]] $moves"
 write_db $eco_dir/$::env(DESIGN).odb
+step_record eco def
 
 # Timing after the ECO on a new extraction of the same wires
 define_process_corner -ext_model_index 0 X
@@ -782,6 +821,32 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $eco_dir/$::env(DESIGN).spef
 read_extracted $eco_dir/$::env(DESIGN).spef
 timing_summary eco
+
+# Reach against the margins on that extraction: setup at SS in func mode against the setup margin,
+# hold at SS and FF with scan_en free (as the hold rounds time it) against the hold margin. A
+# check that falls short is printed as ECO SHORT, here and on make's output; the stage goes on,
+# since signoff judges the layout against the specification's limits, not the ECO's margins.
+set reach [list setup ss [worst_slack -max -corner ss] $setup_margin]
+hold_free
+foreach corner {ss ff} {
+  lappend reach hold $corner [worst_slack -min -corner $corner] $hold_margin
+}
+hold_func
+foreach {check corner slack margin} $reach {
+  if {$slack >= $margin} {
+    puts $summary [format "ECO MET %s %s %.2f >= %.2f" $check $corner $slack $margin]
+  } else {
+    puts $summary [format "ECO SHORT %s %s %.2f < %.2f" $check $corner $slack $margin]
+  }
+}
+# Register skew after the ECO at SS and FF: the target is read on registers only, the macros
+# apart, and the skew rounds change clock buffers
+set clock_figures [clock_report::write $reports/clock.rpt]
+foreach corner {ss ff} {
+  puts $summary [format "clock %s registers skew_ps %.1f off_mean_ps %.1f mean_ps %.1f" $corner \
+    [dict get $clock_figures $corner registers skew_ps] [dict get $clock_figures $corner registers off_mean_ps] \
+    [dict get $clock_figures $corner mean_ps]]
+}
 report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded > $reports/setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded > $reports/hold_ff.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/electrical.rpt

@@ -6,6 +6,7 @@ source flow/setup.tcl
 source scripts/clock_report.tcl
 source flow/repair.tcl
 source flow/clock_balance.tcl
+source flow/steps.tcl
 set reports $stage_dir/reports
 file mkdir $reports
 set summary [open $reports/summary.rpt w]
@@ -42,6 +43,7 @@ set port_buffer [[lindex [[[ord::get_db_block] findNet scan_en] getITerms] 0] ge
 set scan_enable [[$port_buffer findITerm Y] getNet]
 buffer_tree $scan_enable [list BUFx4_ASAP7_75t_$vt_tag 10 BUFx12_ASAP7_75t_$vt_tag 50]
 global_connect
+step_record scan_enable_tree def
 estimate_parasitics -placement
 
 # Global route, judged before any repair
@@ -51,6 +53,7 @@ pin_access
 set overflow [route_globally -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion.rpt]
 puts $summary "overflow_first $overflow"
+step_record first_route segments
 # The router writes no congestion report when nothing overflows: the table then counts none
 set ::env(CONGESTION) [expr {$overflow == 0 && ![file exists $reports/congestion.rpt] ? "/dev/null" : "$reports/congestion.rpt"}]
 set ::env(TABLE) $reports/demand_first.rpt
@@ -102,6 +105,7 @@ set history [clock_balance::delay_early_leaves $::env(BALANCE_BUFFER) $target \
   $::env(BALANCE_TOLERANCE_PS) $::env(BALANCE_PASSES)]
 clock_balance::legalize_new $before_balance
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_balance.rpt
+step_record balance {def segments}
 estimate_parasitics -global_routing
 foreach step $history {
   puts $summary [format "balance_pass %d early %d late %d least_ps %.1f" {*}$step]
@@ -121,6 +125,7 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 legalize_changed $before_repair
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
+step_record repair_design {def segments}
 estimate_parasitics -global_routing
 set before_repair [placement_snapshot]
 if {!$::env(SKIP_REPAIR_TIMING)} {
@@ -131,6 +136,7 @@ global_route -start_incremental
 legalize_changed $before_repair
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
 set congested [congested_cells $reports/congestion_repair_timing.rpt]
+step_record repair_timing {def segments}
 
 # Repair again on the routes of the last repair's changes. The repair's own figure is read with
 # its new and moved cells' nets estimated, not routed: in run p13 it ended at +3.6 ps, and after
@@ -148,6 +154,7 @@ for {set cycle 2} {$cycle <= $::env(GROUTE_REPAIR_CYCLES) && !$::env(SKIP_REPAIR
   legalize_changed $before_repair
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
   set congested [congested_cells $reports/congestion_repair_timing.rpt]
+  step_record repair_cycle$cycle {def segments}
 }
 
 # Electrical repair once more, after the timing repair
@@ -165,6 +172,7 @@ global_route -start_incremental
 legalize_changed $before_repair
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_last_repair.rpt
 set congested [expr {$congested + [congested_cells $reports/congestion_last_repair.rpt]}]
+step_record last_repair {def segments}
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 puts $summary "electrical_after_last_repair slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"

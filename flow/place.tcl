@@ -1,6 +1,7 @@
 # Placement stage: electrical repair, detailed placement and timing at the slow corner
 set input_db $::env(BUILD)/place/$::env(DESIGN)_gpl.odb
 source flow/setup.tcl
+source flow/mirroring.tcl
 set place_dir $::env(BUILD)/place
 set reports $place_dir/reports
 file mkdir $reports
@@ -18,7 +19,7 @@ check_supplies
 
 # Detailed placement
 detailed_placement
-optimize_mirroring
+mirror_in_own_session $place_dir
 
 # Legalization moves cells by up to 25 um out of the crowded switch column, which cost p5 90 ps,
 # so the worst paths are repaired once more on the legal placement.
