@@ -751,9 +751,38 @@ proc resize_round {} {
   }
   global_route -end_incremental
   puts $::summary "resize: [dict size $chosen] cells resized, $moved changed, [dict size $nets] nets without wires"
+  flush $::summary
   set reports $::env(BUILD)/eco/reports
-  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-    -drc_report_iter_step 10 -verbose 1
+  # A pin that the change did not touch can be left without access points beside a moved cell,
+  # and the router then stops with DRT-1231 (run p18, on a scan-enable pin 70% into the first
+  # iteration). The nets of that pin's cell lose their wires too and the route runs again, up to
+  # three times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/route_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error $message
+    }
+    set inst [$::block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for pin $pin ($message)"
+    }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts $::summary "resize: route attempt $attempt stopped on $pin without access point, $cleared nets of [$inst getName] without wires"
+    flush $::summary
+  }
   set violations 0
   if {[file exists $reports/route_drc.rpt]} {
     set stream [open $reports/route_drc.rpt]
