@@ -691,7 +691,15 @@ proc slow_drivers {target} {
   return $found
 }
 
+# The resize runs only where a load pin is over its Liberty limit at SS or FF. Its detailed route
+# runs over the whole block and did not come through cleanly on run p18, which had no such pin:
+# it stopped with DRT-1231 on a scan-enable pin far from the three resized cells, and once routed
+# again it kept 110 violations after 64 iterations.
 proc resize_round {} {
+  if {[sta::max_slew_violation_count] == 0} {
+    puts $::summary "resize: no pin over its slew limit, so no cell is resized"
+    return 0
+  }
   set target $::env(ECO_SLEW_TARGET_PS)
   set drivers [slow_drivers $target]
   puts $::summary "resize: [dict size $drivers] drivers of nets over $target ps"
@@ -792,6 +800,9 @@ proc resize_round {} {
   puts $::summary "router_violations $violations"
   if {![design_is_routed]} {
     error "eco: detailed route left unrouted nets"
+  }
+  if {$violations > 0} {
+    error "eco: the resize step's detailed route left $violations violations"
   }
   # The extraction runs in a session of its own on a copy of the database: extract_parasitics
   # drops the router's patches from the database it reads, and this one is written later.
