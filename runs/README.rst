@@ -354,6 +354,28 @@ empty until routing is reached.
      - 78,464
      - 12,655
      - `p16.rst`
+   * - p17 A, B
+     - 5d3abab, two runs from empty
+     - clock tree (tree databases differ in 10 flops' orientation)
+     - -0.4
+     - -0.0004
+     - +5.3
+     - not run
+     - not run
+     - 68,311 placed
+     - 11,274 placed
+     - `p17_repeat.rst`
+   * - p17 G1 to G4
+     - 387f275's global route on A's tree
+     - global route (four runs, identical step records)
+     - +0.3
+     - 0
+     - +2.1
+     - 0
+     - not run
+     - not read
+     - not read
+     - `p17_repeat.rst`
 
 The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``

@@ -64,7 +64,11 @@ database, mirror it in an OpenROAD session of their own (``flow/mirror_session.t
 back the orientation of each cell that it changed. On the DEF-built test database the orientations
 taken back give the DEF of the separate session byte for byte. Two tree stages with it (C3, C4, from A's
 placement, address randomization on) gave byte-identical databases (``cts/ringstop.odb``,
-SHA-256 bb5e4976...), 26,275 mirrored cells each.
+SHA-256 bb5e4976...), 26,275 mirrored cells each. The release run p18, built from an empty
+folder at 387f275 with the fix in the placement stage too, gave a placement whose DEF equals A's
+byte for byte (its own mirroring session mirrored 21,852 cells, A's in-process step 21,851, and
+the legalization after it put the one cell back) and a tree database byte-identical to C3's and
+C4's.
 
 Global route from one tree database
 ===================================
@@ -91,3 +95,36 @@ differs was not traced.
 
 The first route of A's tree (-111.5 ps) lies apart from p16's (-185.6 ps) and the rerun's
 (-148.4 ps), each on its own tree.
+
+The release run's stages
+========================
+
+The release run p18 (``runs/p18.rst``) ran at 12 threads from an empty folder at 387f275.
+During it, its placement was taken through the tree stage once more, and its tree database
+through the global-route stage once more, each into a folder of its own (``make repeat
+STAGE=cts`` and ``STAGE=groute``, at 12 threads, side by side with the run)::
+
+  repeat: cts into /var/cache/ringstop/R2c at 12 threads
+  REPEAT IDENTICAL: 2 step records and the summary of build/cts and /var/cache/ringstop/R2c/cts
+  repeat: groute into /var/cache/ringstop/R2g at 12 threads
+  REPEAT IDENTICAL: 14 step records and the summary of build/groute and /var/cache/ringstop/R2g/groute
+
+The repeated tree database is byte-identical to p18's (and to C3's and C4's), and the repeated
+global route has p18's figures: -153.4 ps in the first route, 712 balance buffers, +0.7 ps after
+repair at SS and +7.5 ps of hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - flow of 5d3abab (release 1.0)
+     - flow of 387f275
+   * - placement, two runs from empty
+     - equal DEFs (A, B)
+     - equal DEFs (A, p18)
+   * - tree, from one placement
+     - three runs, three DEFs (A, B; C1, C2 under ``setarch -R``)
+     - four runs, one database byte for byte (C3, C4, p18, p18's repeat)
+   * - global route, from one tree
+     - not tested alone (p15 and p16 differed, each on its own tree)
+     - six runs, equal records and summaries (G1 to G4 on A's tree, p18 and its repeat on p18's)
