@@ -166,7 +166,9 @@ to the link timing above and to the agents' 350 ps budgets.
 
 In release 1.0 every port register lies within 21.0 ps of the mean at SS, 17.7 ps at TT and
 19.2 ps at FF (signoff's port-skew items, 8,274 port registers), inside the 30 ps that the chip
-may assume, and the register skew is 44.1 ps. The chip plans its tree with the views' means.
+may assume. The registers' clock arrivals spread by 45.2 ps at SS and 37.6 ps at FF after the
+release's detailed route (the project's clock report, registers only). signoff's clock skew figure
+for the release, 44.1 ps, is the spread of the registers' clock arrivals at SS on the final layout (on run p18 it reads 52.9 ps, equal to the ECO's own report). The chip plans its tree with the views' means.
 
 Straps
 ======
@@ -229,9 +231,28 @@ Static IR drop adds between levels, so the limit is shared out. This level's sha
 supply per rail (21 mV at 0.7 V), from the M9 straps down to the worst cell, with every macro taken
 at 1.5 mW. The chip's grid must bring the supply to the stop's M9 straps within its own total limit
 less that 3%. The plan estimated about 60 mW at TT under the sustained workload. signoff's power
-and ir checks on release 1.0 (run p16e) give 190.5 mW on the bench's workload (30 mW of it for
-the 20 macros at their assumed 1.5 mW), about 270 mA per rail at 0.7 V, and a worst static drop
-of 13.7 mV (1.96%) on VDD and 10.7 mV (1.53%) on VSS with the M9 straps as ideal supplies.
+and ir checks on release 1.0 (run p16e) give 190.5 mW on the bench's workload at TT, about
+270 mA per rail at 0.7 V, and a worst static drop of 13.7 mV (1.96%) on VDD and 10.7 mV (1.53%) on
+VSS with the M9 straps as ideal supplies. signoff takes each macro at its own Liberty power under
+the workload plus the 1.5 mW that the limits add, about 6.9 mW a macro rather than 1.5 mW,
+so the drop is computed with the macros' larger share. Its split on the layout of run p18, the
+same RTL (190.3 mW in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - the 20 macros
+     - 138.3
+   * - clock network
+     - 17.2
+   * - registers
+     - 11.4
+   * - logic
+     - 23.4
+   * - standard cells in all
+     - 52.0
 
 Hand-off views
 ==============
@@ -324,8 +345,8 @@ macro in the trial on the placed database, so they do not rest on the macros' vi
    * - port registers within 30 ps of the mean
      - met in release 1.0: 21.0 ps at worst (SS)
    * - static IR drop per rail
-     - 13.7 mV (VDD) and 10.7 mV (VSS) by signoff's ir check on release 1.0, with the macros
-       at 1.5 mW each
+     - 13.7 mV (VDD) and 10.7 mV (VSS) by signoff's ir check on release 1.0, with each macro
+       at its Liberty power plus 1.5 mW
    * - DRC and LVS of the GDS
      - both pass in signoff's full run on release 1.0: DRC on 64 of the die's 320 windows (0 on
        the 258 judged rules; 42,836 markers in 17 rules that stock blocks break too, not judged),
@@ -337,14 +358,15 @@ macro in the trial on the placed database, so they do not rest on the macros' vi
 Open items that integration has to know
 =======================================
 
-Release 1.0 (tag ``v1.0``, run p16e) is signed off, and ``signoff/pending`` is empty. What the
-chip still has to allow for:
+Release 1.0 (commit f90c68e, run p16e; ``doc/releases.rst``) is signed off, and
+``signoff/pending`` is empty. What the chip still has to allow for:
 
 - Timing margin: setup at SS is met by 1.0 ps and hold at FF by 5.1 ps inside the block, after
   the 25 ps setup and 8 ps hold uncertainties. The clock must not be planned above 1.0 GHz at
   SS on these views, and the chip's OCV on the block adds to its own.
 - The macros: every path through a ``fakeregfile_64x64`` rests on its typical-only view with a
-  10% derate, their power and IR share on the assumed 1.5 mW each, and they ship no layout.
+  10% derate, their power and IR share on their Liberty power plus 1.5 mW each, and they ship no
+  layout.
 - The bench on the final netlist runs without cell or wire delays (bypass 4 cycles, buffer 5,
   0.926 flits per cycle per lane), so it shows the netlist's cycle behaviour; the timing stands
   in the slack figures.

@@ -825,9 +825,15 @@ The limit is 3% per rail, 21 mV at 0.7 V, with every macro at 1.5 mW. The macros
 Under the workload the placed cells draw 32.7 mW at TT, and we plan for 40 mW once the clock tree,
 the hold buffers and the routed wires are in, so about 100 mA flows in each rail and the grid may
 show at most about 0.2 ohm from the M9 pins to the worst cell. Each macro column draws 7.5 mW
-(10.7 mA) through its M5 straps. These figures rest on the macros' assumed power and are estimates
-until signoff's power and ir checks run on a routed database. `Power grid`_ works the budget out
-level by level.
+(10.7 mA) through its M5 straps. `Power grid`_ works the budget out level by level.
+
+signoff's power check on routed layouts gives more than this plan. On release 1.0 (run p16e) it
+reads 190.5 mW under the workload at TT, and on run p18, the same RTL, 190.3 mW, of which the
+standard cells take 52.0 mW (clock network 17.2, registers 11.4, logic 23.4)
+against the 40 mW planned, and the macros 138.3 mW. signoff adds the limits' 1.5 mW a macro
+to each macro's own Liberty power under the workload, so each macro counts about 6.9 mW
+rather than 1.5 mW, and the IR drop of 1.96% (VDD) and 1.53% (VSS) on release 1.0 is computed
+with that larger share.
 
 Threshold voltage mix
 ---------------------

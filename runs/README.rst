@@ -376,7 +376,18 @@ empty until routing is reached.
      - not read
      - not read
      - `p17_repeat.rst`
+   * - p18
+     - 387f275 from empty, ECO and later at c269ced
+     - signoff (ECO short of setup)
+     - -12.2
+     - -0.026
+     - +5.5
+     - 0
+     - 0
+     - 78,499
+     - 12,651
+     - `p18.rst`
 
-The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
+The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``
 draws the routed wires from a GDS.

@@ -95,6 +95,45 @@ buffers one flavour slower, and the latest register moved from 354.5 to 357.4 ps
 round bounds the registers on port paths (``ECO_SKEW_PORT_PS``), but not the others, so it can
 take the register skew over its target.
 
+Final layout and signoff
+========================
+
+Final layout: 78,499 cells, 12,651.3 um2, 58.6% utilization, 323,735 filler cells, GDS
+152,914,730 bytes (``runs/p18_routed.png`` is drawn from it by ``scripts/routed_picture.py``).
+signoff's worst slack per mode and corner (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``, ns)::
+
+  func   SS setup -0.0122 hold 0.0156    shift  SS setup 3.9878 hold 0.0156
+  func   TT setup  0.1484 hold 0.0104    shift  TT setup 4.1484 hold 0.0104
+  func   FF setup  0.2136 hold 0.0047    shift  FF setup 4.2136 hold 0.0047
+
+Hold at FF reads 4.7 ps in signoff and 5.47 ps in the ECO's own timing (scan_en free), so the
+5 ps hold margin is met in the flow and 0.8 ps short of it in signoff. signoff's power and ir
+checks, run on the final layout in a folder of their own (``--only power,ir``), pass::
+
+  total pass 190.3 mW on the run test=workload,seed=1, mode func, corner TT
+  drop/VDD pass 1.9846 % (at most 3), 13.9 mV at clock_balance_213217541 (36.693, 22.95)
+  drop/VSS pass 1.5343 % (at most 3), 10.7 mV at _101878_ (121.311, 23.76)
+
+.. list-table::
+   :header-rows: 1
+
+   * - power figure
+     - mW
+   * - ``macro_power_mw`` (20 macros)
+     - 138.3
+   * - ``clock_power_mw``
+     - 17.2
+   * - ``sequential_power_mw``
+     - 11.4
+   * - ``combinational_power_mw``
+     - 23.4
+   * - ``leakage_power_mw`` (within the above)
+     - 2.9
+
+The standard cells take 52.0 mW. The macros' 138.3 mW is their own Liberty power under the
+workload, 108.3 mW or 5.4 mW each, plus the 1.5 mW each that the limits add, so signoff takes
+each macro at 6.9 mW. signoff's full run (``--record``) gave SIGNOFF FAIL, 28 checks passed, failed: slack (``setup/func/SS: -0.012246 ns``, 6 of 35,899 endpoints); clocks passed with clock-pin slew 38.5 ps at TT and port skew 36.2, 27.8 and 25.0 ps at SS, TT and FF, and its clock skew figure, 52.9 ps, is the registers' spread at SS. The own checks passed (scan shift of 16 chains, four-state reset, SLVT 12.1% of 78,499 cells, floorplan 11 rules). The repeat of detailed route was ended by the kernel for want of memory beside signoff (``Out of memory: Killed process ... openroad.bin``), 50% into its first iteration with the same violation counts as p18's route up to there; detailed route has not been repeated.
+
 Repeats
 =======
 
