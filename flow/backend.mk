@@ -42,6 +42,12 @@ export SETUP_REPAIR_ROUNDS  ?= 4
 # route moved hold slack by -8.7 ps at worst (1st percentile -3.6 ps) against the placement
 # estimate that repair sees (run p9b, scripts/hold_drift.tcl), so repair keeps 10 ps.
 export HOLD_MARGIN_PS       ?= 10
+# Setup margin of the repair at global route: the global-route estimate reads setup better than the
+# extraction after detailed route. On run p18's 468 endpoints that failed setup at SS after
+# detailed route, the estimate was better by 5.2 to 95.6 ps (quartiles 30.5, 38.2 and 52.4 ps);
+# its worst path after the ECO (-12.2 ps, all SLVT) read +16.5 ps at global route, where a repair
+# to 0 ps left it alone
+export GROUTE_SETUP_MARGIN_PS ?= 30
 # Repair cycles at global route, each on the routes of the last one's changes
 export GROUTE_REPAIR_CYCLES ?= 3
 export SKIP_REPAIR_TIMING   ?= 0
@@ -75,6 +81,9 @@ export ECO_SWAP_HEADROOM_PS ?= 5
 export ECO_SKEW_STEP_PS     ?= 6
 export ECO_SKEW_PORT_PS     ?= 40
 export ECO_SKEW_MAX_SINKS   ?= 64
+# The most that the skew swaps may spread the registers' clock arrivals, at SS and FF: the
+# specification holds every register within 50 ps of every other
+export ECO_SKEW_REGISTERS_PS ?= 50
 # Slew by size: the target for a net's worst load pin, 20 ps under the Liberty limit of 320 ps at
 # SS, for the change that routing a net again brings; the least drive step of a resized driver;
 # and the most drivers resized, so that few cells move (p14 had one net over 320 ps)

@@ -125,10 +125,10 @@ proc is_port {pin} {
 # The failing paths of one kind at one corner, as a list of {endpoint cells register}: the cells
 # are the path's logic after its startpoint, the launching register included, the clock network
 # and the capturing register not, which comes last (empty at an output port). Everything is read before the first swap changes the timing graph.
-proc failing_paths {delay corner margin} {
+proc failing_paths {delay corner margin args} {
   set found {}
   foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
-                      -group_path_count 20000 -endpoint_path_count 1] {
+                      -group_path_count 20000 -endpoint_path_count 1 {*}$args] {
     set end_pin [get_property $path_end endpoint]
     set end_inst ""
     if {[is_port $end_pin]} {
@@ -467,6 +467,31 @@ proc measure_ports {} {
   }
 }
 
+# The registers' earliest and latest arrival at each corner, read at the start of each skew round,
+# and each register's clock pin. A swap may move a register no later than the later of the latest
+# arrival and the earliest plus ECO_SKEW_REGISTERS_PS, and no earlier than the earlier of the
+# earliest and the latest less it, so that the swaps do not widen the registers' spread past the
+# specification's 50 ps. Without this bound the skew rounds of run p18 took the spread at SS from
+# 50.0 to 52.9 ps.
+set skew_registers $::env(ECO_SKEW_REGISTERS_PS)
+set register_span {}
+set register_pins {}
+proc measure_span {} {
+  set measured [clock_report::measure]
+  foreach corner {ss ff} {
+    set times [dict values [clock_report::group_times $measured registers $corner]]
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    dict set ::register_span $corner [list [expr {min($least, $most - $::skew_registers)}] \
+      [expr {max($most, $least + $::skew_registers)}]]
+  }
+  if {![dict size $::register_pins]} {
+    foreach pin [dict get [clock_report::sinks] registers] {
+      dict set ::register_pins [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+  }
+}
+
 # Whether the sinks below a clock cell keep their margins if the cell moves their clock by a step,
 # later (direction -1, a slower flavour) or earlier (+1). A later clock costs the paths that the
 # sinks launch setup slack and the paths they capture hold slack; an earlier one the reverse. The
@@ -485,6 +510,19 @@ proc sinks_keep {sinks which direction step} {
         set side [expr {$direction < 0 ? "input" : "output"}]
         if {[pins_slack $sink $side slack_min] < $::hold_margin + $step} {
           return 0
+        }
+      }
+      spread {
+        set name [$sink getName]
+        if {[dict exists $::register_pins $name]} {
+          set arrivals [clock_report::arrivals [dict get $::register_pins $name]]
+          foreach corner {ss ff} {
+            lassign [dict get $::register_span $corner] least most
+            set moved [expr {[dict get $arrivals $corner] - $direction * $step}]
+            if {($direction < 0 && $moved > $most) || ($direction > 0 && $moved < $least)} {
+              return 0
+            }
+          }
         }
       }
       port {
@@ -531,7 +569,8 @@ proc skew_candidates {chain other direction wanted chosen_name subtrees_name} {
       continue
     }
     if {[sinks_keep $sinks setup $direction $::skew_step] &&
-        [sinks_keep $sinks port $direction $::skew_step]} {
+        [sinks_keep $sinks port $direction $::skew_step] &&
+        [sinks_keep $sinks spread $direction $::skew_step]} {
       dict set chosen $inst $direction
       incr wanted -1
     }
@@ -539,10 +578,78 @@ proc skew_candidates {chain other direction wanted chosen_name subtrees_name} {
   return $wanted
 }
 
+# The input pins below a clock buffer whose hold slack (scan_en free) lies under the margin plus one
+# skew step, so that a later capture clock there would miss the margin. In run p18 every capture
+# branch of the six endpoints left after the ECO (-12.2 ps) was refused on the shift paths into
+# u_buffer_cw0.free_map (8.8 to 9.6 ps of hold, 11 needed).
+proc hold_blockers {sinks} {
+  set pins {}
+  foreach sink $sinks {
+    foreach pin [get_pins -quiet -of_objects [sta_inst $sink] -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $::hold_margin + $::skew_step} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Hold room for a later capture clock: on the worst hold path into each blocking pin, at FF and SS
+# with scan_en free, the cells with the most setup slack go one flavour slower, one for each 3 ps
+# that the pin lacks of the margin plus two skew steps, as the hold round does for the margin
+# alone. A swap that leaves a func-mode path under the setup margin is undone, and the next skew
+# round reads the capture branch again.
+proc hold_room {pins} {
+  if {![llength $pins]} {
+    return {0 0}
+  }
+  set goal [expr {$::hold_margin + 2 * $::skew_step}]
+  hold_free
+  # Every path and its slack are read before a setup slack is asked for, which times the block
+  # again and leaves the path ends of the hold search dangling
+  set entries {}
+  foreach corner {ff ss} {
+    foreach entry [failing_paths min $corner $goal -to $pins] {
+      lassign $entry end_name cells
+      lappend entries [list [expr {$goal - [end_slack $end_name slack_min]}] $cells]
+    }
+  }
+  set chosen {}
+  foreach entry $entries {
+    lassign $entry lacking cells
+    set wanted [expr {max(1, int(ceil($lacking / 3.0)))}]
+    set ranked {}
+    foreach inst $cells {
+      if {[dict exists $chosen $inst] || [flavour_step $inst -1] eq ""} {
+        continue
+      }
+      set slack [cell_slack $inst slack_max]
+      if {$slack >= $::setup_margin + $::headroom} {
+        lappend ranked [list $inst $slack]
+      }
+    }
+    foreach candidate [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$wanted - 1}]] {
+      dict set chosen [lindex $candidate 0] 1
+    }
+  }
+  set paths [llength $entries]
+  set done [swap_all [dict keys $chosen] -1]
+  hold_func
+  set result [undo_on_failing $done max $::setup_margin]
+  puts $::summary [format "skew: hold room for %d pins under refused capture branches, %d paths, %d cells slower, %d undone" \
+    [llength $pins] $paths {*}$result]
+  return $result
+}
+
 proc skew_round {} {
   if {![dict size $::skew_mean]} {
     measure_ports
   }
+  measure_span
   set chosen {}
   set subtrees {}
   set endpoints 0
@@ -569,9 +676,16 @@ proc skew_round {} {
   # analysis times the whole block again
   set candidates [dict size $chosen]
   hold_free
+  set blockers {}
   dict for {inst direction} $chosen {
-    if {![sinks_keep [lindex [dict get $subtrees $inst] 0] hold $direction $::skew_step]} {
+    set sinks [lindex [dict get $subtrees $inst] 0]
+    if {![sinks_keep $sinks hold $direction $::skew_step]} {
       dict unset chosen $inst
+      if {$direction < 0} {
+        foreach pin [hold_blockers $sinks] {
+          dict set blockers $pin 1
+        }
+      }
     }
   }
   hold_func
@@ -582,7 +696,7 @@ proc skew_round {} {
   }
   # Undo where a sink below a swapped buffer now misses a margin
   set undone 0
-  foreach which {setup hold port} {
+  foreach which {setup hold port spread} {
     if {$which eq "hold"} {
       hold_free
     }
@@ -608,7 +722,8 @@ proc skew_round {} {
   }
   puts $::summary [format "skew: %d register endpoints, %d candidates, %d after the hold check (%d later, %d earlier), %d kept later, %d kept earlier" \
     $endpoints $candidates [dict size $chosen] $later $earlier $kept_later [expr {[dict size $done] - $kept_later}]]
-  return [list [dict size $done] $undone]
+  lassign [hold_room [dict keys $blockers]] slowed room_undone
+  return [list [expr {[dict size $done] + $slowed}] [expr {$undone + $room_undone}]]
 }
 
 # Slew by size, ahead of the swaps: the drivers of nets with a load pin over ECO_SLEW_TARGET_PS

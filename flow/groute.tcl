@@ -129,7 +129,7 @@ step_record repair_design {def segments}
 estimate_parasitics -global_routing
 set before_repair [placement_snapshot]
 if {!$::env(SKIP_REPAIR_TIMING)} {
-  bounded_setup_repair global_route
+  bounded_setup_repair global_route $::env(GROUTE_SETUP_MARGIN_PS)
   hold_repair
 }
 global_route -start_incremental
@@ -144,11 +144,11 @@ step_record repair_timing {def segments}
 for {set cycle 2} {$cycle <= $::env(GROUTE_REPAIR_CYCLES) && !$::env(SKIP_REPAIR_TIMING)} {incr cycle} {
   estimate_parasitics -global_routing
   timing_summary "cycle[expr {$cycle - 1}]"
-  if {[worst_slack -max -corner ss] >= 0 && [worst_slack -min -corner ff] >= 0} {
+  if {[worst_slack -max -corner ss] >= $::env(GROUTE_SETUP_MARGIN_PS) && [worst_slack -min -corner ff] >= 0} {
     break
   }
   set before_repair [placement_snapshot]
-  bounded_setup_repair "global_route cycle $cycle"
+  bounded_setup_repair "global_route cycle $cycle" $::env(GROUTE_SETUP_MARGIN_PS)
   hold_repair
   global_route -start_incremental
   legalize_changed $before_repair

@@ -1,12 +1,13 @@
 # Bounded setup repair, shared by the clock tree, global route and ECO stages
 # A share of the failing endpoints, worst first, in rounds of a few passes each, stopping when a
 # round gains less than a picosecond of WNS and 1% of TNS. An unbounded repair on 1,300 failing
-# endpoints had not finished its first pass after 15 minutes (run p7).
-proc bounded_setup_repair {label} {
+# endpoints had not finished its first pass after 15 minutes (run p7). The margin (ps) is the slack
+# that the repair aims at.
+proc bounded_setup_repair {label {margin 0}} {
   set wns [worst_slack -max -corner ss]
   set tns [total_negative_slack -max -corner ss]
-  for {set round 1} {$round <= $::env(SETUP_REPAIR_ROUNDS) && $wns < 0} {incr round} {
-    repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS_PCT) \
+  for {set round 1} {$round <= $::env(SETUP_REPAIR_ROUNDS) && $wns < $margin} {incr round} {
+    repair_timing -setup -setup_margin $margin -repair_tns $::env(SETUP_REPAIR_TNS_PCT) \
       -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp
     set new_wns [worst_slack -max -corner ss]
     set new_tns [total_negative_slack -max -corner ss]
