@@ -454,13 +454,22 @@ proc pins_slack {inst direction which} {
   return $worst
 }
 
+# A register's clock pin by the database name of its cell, which the checks below look up: the
+# timer's name of a cell in an array (u_buffer_cw0.free_map[7]) lacks the escapes of the database's.
+# Keyed by the timer's name, the port and spread checks passed over every register with an index:
+# on run p18's routed database (trial E1) the skew rounds moved u_buffer_cw0.tail_entry[0][*]
+# 35 ps later, 2.9 ps past the latest register, and the spread at SS to 52.9 ps.
+proc register_name {pin} {
+  return [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+}
+
 # Registers on port paths, and the registers' mean arrival at each corner
 set port_registers {}
 set skew_mean {}
 proc measure_ports {} {
   set measured [clock_report::measure]
   foreach pin [dict get [clock_report::sinks] port_registers] {
-    dict set ::port_registers [get_full_name [get_cells -of_objects $pin]] $pin
+    dict set ::port_registers [register_name $pin] $pin
   }
   foreach corner {ss ff} {
     dict set ::skew_mean $corner [clock_report::mean [dict values [clock_report::group_times $measured registers $corner]]]
@@ -487,7 +496,7 @@ proc measure_span {} {
   }
   if {![dict size $::register_pins]} {
     foreach pin [dict get [clock_report::sinks] registers] {
-      dict set ::register_pins [get_full_name [get_cells -of_objects $pin]] $pin
+      dict set ::register_pins [register_name $pin] $pin
     }
   }
 }
