@@ -387,6 +387,28 @@ empty until routing is reached.
      - 78,499
      - 12,651
      - `p18.rst`
+   * - p18 R2r
+     - c6dd48c's detailed route on p18's global route
+     - detailed route (repeat, database identical)
+     - -74.5
+     - -7.494
+     - +5.5
+     - 0
+     - 0
+     - not read
+     - not read
+     - `p17_repeat.rst`
+   * - E1, E2
+     - c6dd48c and 8cb1a2c's ECO on p18's routed database
+     - ECO (trials)
+     - -12.4, -12.4
+     - -0.019, -0.026
+     - +5.5
+     - 0
+     - 0
+     - not read
+     - not read
+     - `p19.rst`
 
 The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``

@@ -113,6 +113,23 @@ The repeated tree database is byte-identical to p18's (and to C3's and C4's), an
 global route has p18's figures: -153.4 ps in the first route, 712 balance buffers, +0.7 ps after
 repair at SS and +7.5 ps of hold at FF.
 
+Detailed route from one global-route database
+=============================================
+
+p18's global-route database was routed once more at 12 threads into a folder of its own (``make
+repeat STAGE=route``, flow of c6dd48c, whose detailed-route stage is p18's), alone on the machine
+but for other stages' global route and ECO trials, since the first attempt beside signoff's full
+run was ended by the kernel for want of memory::
+
+  repeat: route into /var/cache/ringstop/R2r at 12 threads
+  REPEAT IDENTICAL: 1 step records and the summary of /var/cache/ringstop/rel101/route and /var/cache/ringstop/R2r/route
+
+Both routes end with 0 violations, 983,747 um of wire and 1,051,477 vias, and the same timing on
+their extraction (-74.5 ps at SS, +5.5 ps of hold at FF). The routed databases are equal byte for
+byte, and the two SPEF files differ only in their ``*DATE`` line. The repeat took 41 min 47 s
+(p18's route 47 min 01 s) with a peak of 34.6 GB. The detailed router therefore repeats from one
+global-route database at a fixed thread count, and the stage needed no change.
+
 .. list-table::
    :header-rows: 1
 
@@ -128,3 +145,9 @@ repair at SS and +7.5 ps of hold at FF.
    * - global route, from one tree
      - not tested alone (p15 and p16 differed, each on its own tree)
      - six runs, equal records and summaries (G1 to G4 on A's tree, p18 and its repeat on p18's)
+   * - detailed route, from one global route
+     - not tested alone
+     - two runs, one database byte for byte (p18 and its repeat R2r)
+   * - ECO, from one routed database
+     - not tested alone
+     - two runs, equal records and summaries (p18 and its repeat R2e)
