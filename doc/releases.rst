@@ -26,3 +26,18 @@ release.
        run's build folder held run p16's stages up to detailed route (built from an empty folder
        at 7b942fd, same stage inputs), so the ECO, the final layout, the views and signoff ran in
        the run itself.
+   * - 1.0.1
+     - 8cb1a2c
+     - p19, ``runs/p19.rst``
+     - SIGNOFF PASS, 29 checks, lock among them; frozen, antenna, rebuilt, levels and record not
+       applicable. ``make signoff THREADS=12`` from an empty build folder at the commit, with the
+       locked limits beside the clone. Own checks passed (scan shift of 16 chains, four-state
+       reset, SLVT 11.4%, floorplan 11 rules, abutment).
+     - A layout that repeats from its inputs: the placement and tree stages mirror cells in an
+       OpenROAD session of their own, every stage from the tree on writes step records, and
+       ``make repeat`` compares a stage run twice (tree, global route, detailed route and ECO each
+       repeated identically). The global-route repair aims at +30 ps. The ECO prints ``ECO MET``
+       or ``ECO SHORT`` for each margin, resizes only where a pin is over its slew limit, keeps
+       the registers' spread within 50 ps in its skew rounds and makes hold room for them. RTL,
+       constraints and targets as in 1.0. Setup +2.2 ps at SS, hold +5.4 ps at FF; port registers
+       up to 33.0 ps from the mean at SS, over the specification's 30 ps (1.0: 21.0 ps).

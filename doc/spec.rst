@@ -827,12 +827,12 @@ the hold buffers and the routed wires are in, so about 100 mA flows in each rail
 show at most about 0.2 ohm from the M9 pins to the worst cell. Each macro column draws 7.5 mW
 (10.7 mA) through its M5 straps. `Power grid`_ works the budget out level by level.
 
-signoff's power check on routed layouts gives more than this plan. On release 1.0 (run p16e) it
-reads 190.5 mW under the workload at TT, and on run p18, the same RTL, 190.3 mW, of which the
-standard cells take 52.0 mW (clock network 17.2, registers 11.4, logic 23.4)
-against the 40 mW planned, and the macros 138.3 mW. signoff adds the limits' 1.5 mW a macro
-to each macro's own Liberty power under the workload, so each macro counts about 6.9 mW
-rather than 1.5 mW, and the IR drop of 1.96% (VDD) and 1.53% (VSS) on release 1.0 is computed
+signoff's power check on routed layouts gives more than this plan. On release 1.0.1 (run p19) it
+reads 190.3 mW under the workload at TT (release 1.0, run p16e: 190.5 mW), of which the standard
+cells take 52.0 mW (clock network 17.2, registers 11.4, logic 23.4) against the 40 mW planned,
+and the macros 138.3 mW. signoff adds the limits' 1.5 mW a macro to each macro's own Liberty power
+under the workload (108.3 mW for the 20, about 5.4 mW each), so each macro counts about 6.9 mW
+rather than 1.5 mW, and the IR drop of 2.01% (VDD) and 1.54% (VSS) on release 1.0.1 is computed
 with that larger share.
 
 Threshold voltage mix

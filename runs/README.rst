@@ -409,7 +409,18 @@ empty until routing is reached.
      - not read
      - not read
      - `p19.rst`
+   * - p19
+     - 8cb1a2c from empty (release 1.0.1)
+     - signoff (SIGNOFF PASS)
+     - +2.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 78,622
+     - 12,667
+     - `p19.rst`
 
-The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
+The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``, ``p19_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``
 draws the routed wires from a GDS.
