@@ -77,9 +77,9 @@ The release run
 locked limits beside the clone, so that signoff's lock check applies. It started at 13:35 and
 wrote its stage databases at 13:35 (netlist), 13:41 (placement), 13:52 (tree), 14:39 (global
 route), 15:29 (detailed route), 15:39 (ECO) and 15:43 (final layout); signoff's full run ended at
-16:49 with **SIGNOFF PASS**, and the own checks at 16:58. A first start at c6dd48c was stopped by
-hand during global placement, when the name lookup above was found, and begun again from an
-empty folder at 8cb1a2c.
+16:49 with **SIGNOFF PASS**, and the own checks at 16:58. A first start at c6dd48c was ended during
+global placement, once the name lookup above had been found wrong, and the run began again from
+an empty folder at 8cb1a2c.
 
 Synthesis, placement and the tree stage give p18's figures, and the tree database is byte-identical
 to p18's (and to C3's and C4's, ``runs/p17_repeat.rst``). Global route, first route and balance as
