@@ -363,7 +363,8 @@ Open items that integration has to know
 =======================================
 
 Release 1.0.1 (commit 8cb1a2c, run p19; ``doc/releases.rst``) is signed off, and
-``signoff/pending`` is empty. What the chip still has to allow for:
+``signoff/pending`` holds one row of the project's own, ``port_register_arrival``, for the port
+registers below. What the chip still has to allow for:
 
 - Timing margin: setup at SS is met by 2.2 ps and hold at FF by 5.4 ps inside the block, after
   the 25 ps setup and 8 ps hold uncertainties. The clock must not be planned above 1.0 GHz at
@@ -375,6 +376,6 @@ Release 1.0.1 (commit 8cb1a2c, run p19; ``doc/releases.rst``) is signed off, and
   0.926 flits per cycle per lane), so it shows the netlist's cycle behaviour; the timing stands
   in the slack figures.
 - Port registers of ``u_buffer_cw0`` arrive up to 33.0 ps after the mean at SS, 3.0 ps beyond
-  the 30 ps of the clock section above.
+  the 30 ps of the clock section above (pending row ``port_register_arrival``).
 - Earlier runs' open rows (setup, hold, clock-pin slew and data-pin slew in runs p11 to p14) are
   closed in release 1.0; their records are in ``runs/``.

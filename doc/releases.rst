@@ -40,4 +40,6 @@ release.
        or ``ECO SHORT`` for each margin, resizes only where a pin is over its slew limit, keeps
        the registers' spread within 50 ps in its skew rounds and makes hold room for them. RTL,
        constraints and targets as in 1.0. Setup +2.2 ps at SS, hold +5.4 ps at FF; port registers
-       up to 33.0 ps from the mean at SS, over the specification's 30 ps (1.0: 21.0 ps).
+       up to 33.0 ps from the mean at SS, over the specification's 30 ps (1.0: 21.0 ps): a listed
+       miss, the row ``port_register_arrival`` in ``signoff/pending``, which was added after the
+       release.
