@@ -38,7 +38,7 @@ groute_VARS       := MIN_CLOCK_LAYER ROUTING_ADJUSTMENT CLOCK_BUFFER BALANCE_BUF
                      GATE_TAP_REACH_UM GROUTE_REPAIR_CYCLES GROUTE_SETUP_MARGIN_PS $(REPAIR_VARS)
 route_VARS        := MIN_CLOCK_LAYER ROUTING_ADJUSTMENT DETAILED_ROUTE_ITERATIONS
 eco_VARS          := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_ROUNDS ECO_SWAP_HEADROOM_PS ECO_SKEW_STEP_PS \
-                     ECO_SKEW_PORT_PS ECO_SKEW_MAX_SINKS ECO_SKEW_REGISTERS_PS ECO_SLEW_TARGET_PS ECO_RESIZE_DRIVE_STEP ECO_RESIZE_MAX_CELLS DETAILED_ROUTE_ITERATIONS
+                     ECO_SKEW_PORT_PS ECO_SKEW_MAX_SINKS ECO_SKEW_REGISTERS_PS REGISTER_SKEW_PS PORT_OFFSET_PS ECO_SLEW_TARGET_PS ECO_RESIZE_DRIVE_STEP ECO_RESIZE_MAX_CELLS DETAILED_ROUTE_ITERATIONS
 final_VARS        := FILL_CELLS GDS_ALLOW_EMPTY STDCELL_GDS KLAYOUT_TECH
 
 # A stage runs when the hash of its settings and of its inputs' names and contents differs from
@@ -110,7 +110,8 @@ ci:
 	$(MAKE) --no-print-directory check-xreset check-vt FIGURES_DB=$(GLOBAL_DB)
 	$(MAKE) --no-print-directory check-abutment-cases
 	$(MAKE) --no-print-directory check-repeat-cases
-	@echo "ci: 9 passed, 0 failed"
+	$(MAKE) --no-print-directory check-clock-cases FIGURES_DB=$(GLOBAL_DB)
+	@echo "ci: 10 passed, 0 failed"
 
 # Lock, design and bench, coverage, and mutants, side by side with three threads each. A failed
 # run fails the target once all three have ended. An OPEN verdict exits 0 while its misses stand
@@ -131,7 +132,8 @@ function:
 
 # Full sign-off from the sources: every stage to GDS, the views, signoff's whole run with its figures
 # recorded in runs/signoff.csv, and the own checks on the final layout (scan shift through all 16
-# chains and the four-state reset on its netlist, the SLVT share, the floorplan and scan targets).
+# chains and the four-state reset on its netlist, the SLVT share, the floorplan and scan targets,
+# and the clock arrivals at SS and FF against the specification's register skew and port offset).
 # Every check runs, and the target fails when any of them does.
 signoff: final views
 	@mkdir -p $(BUILD)/signoff
@@ -140,6 +142,7 @@ signoff: final views
 	$(MAKE) --no-print-directory checks SCAN_DB=$(FINAL_DB) XRESET_NETLIST=$(FINAL_DB) FIGURES_DB=$(FINAL_DB) \
 	  SCAN_CHAIN_LIST=$(BUILD)/cts/scan_chains.txt || status=1; \
 	ODB=$(FINAL_DB) SETTINGS=flow/settings.mk $(subst place/scan_chains,cts/scan_chains,$(CHECK_FLOORPLAN)) || status=1; \
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(FINAL_DB) || status=1; \
 	exit $$status
 
 # Timing of each mode at SS and FF on one stage's database, built or not: make mode_reports STAGE=cts

@@ -70,7 +70,7 @@ define xreset
 	    || echo "XRESET FAIL: simulation ended without a result, log in $(2)/run.log"; exit 1; }
 endef
 
-.PHONY: checks check-scan check-xreset check-vt check-cases placed-figures cell-models
+.PHONY: checks check-scan check-xreset check-vt check-clock check-clock-cases check-cases placed-figures cell-models
 
 checks:
 	@status=0; \
@@ -111,6 +111,34 @@ check-vt:
 	$(call require_files,VT SHARE,$(FIGURES_DB))
 	$(call write_netlist,$(FIGURES_DB),$(call netlist_of,$(FIGURES_DB)),VT SHARE)
 	@tclsh scripts/vt_share.tcl $(call netlist_of,$(FIGURES_DB)) $(SLVT_LIMIT)
+
+# Clock arrivals of a layout with its tree built, on its extraction, at SS and FF: register skew
+# and every port register's offset from the registers' mean, against the specification's targets
+# (Clocking, Budgets) that flow/backend.mk sets as REGISTER_SKEW_PS and PORT_OFFSET_PS
+CLOCK_DB          ?= $(BUILD)/final/$(DESIGN).odb
+CLOCK_SPEF        ?= $(BUILD)/final/$(DESIGN)_ss.spef
+CLOCK_REPORT      ?= $(CHECKS_DIR)/clock_arrival.rpt
+
+check-clock:
+	$(call require_tools,CLOCK ARRIVAL,$(OPENROAD))
+	$(call require_files,CLOCK ARRIVAL,$(CLOCK_DB) $(CLOCK_SPEF))
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	@ODB=$(CLOCK_DB) SPEF=$(CLOCK_SPEF) REPORT=$(CLOCK_REPORT) REGISTER_SKEW_PS=$(REGISTER_SKEW_PS) \
+	  PORT_OFFSET_PS=$(PORT_OFFSET_PS) SDC=constraints/func.sdc \
+	  $(OPENROAD) -no_init -exit scripts/check_clock_arrival.tcl > $(CLOCK_REPORT:.rpt=.log) 2>&1; \
+	  status=$$?; grep '^CLOCK ARRIVAL' $(CLOCK_REPORT:.rpt=.log) \
+	    || echo "CLOCK ARRIVAL FAIL: no result, log in $(CLOCK_REPORT:.rpt=.log)"; \
+	  [ $$status -eq 0 ] && grep -q '^CLOCK ARRIVAL PASS' $(CLOCK_REPORT:.rpt=.log)
+
+# The clock check on a layout without its SPEF, where it must fail
+check-clock-cases:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-clock CLOCK_DB=$(FIGURES_DB) \
+	  CLOCK_SPEF=$(CHECKS_DIR)/cases/no_such.spef CLOCK_REPORT=$(CHECKS_DIR)/cases/clock_arrival.rpt \
+	  > $(CHECKS_DIR)/cases/clock_no_spef.out 2>&1; status=$$?; cat $(CHECKS_DIR)/cases/clock_no_spef.out; \
+	  [ $$status -ne 0 ] && grep -q '^CLOCK ARRIVAL FAIL' $(CHECKS_DIR)/cases/clock_no_spef.out \
+	  || { echo "CASES FAIL: check-clock did not fail without a SPEF"; exit 1; }
+	@echo "CASES PASS: check-clock fails without a SPEF"
 
 placed-figures:
 	$(call require_tools,PLACED FIGURES,$(OPENROAD))

@@ -166,8 +166,8 @@ to the link timing above and to the agents' 350 ps budgets.
 
 In release 1.0.1 the port registers lie within 33.0 ps of the mean at SS, 27.3 ps at TT and
 24.5 ps at FF (signoff's port-skew items, 8,274 port registers). At SS that is 3.0 ps beyond the
-30 ps that the chip was to assume: 19 port registers in ``u_buffer_cw0`` (among them
-``free_map[59]``) arrive 30 to 33.0 ps after the mean (the project's clock report after the ECO),
+30 ps that the chip was to assume: 19 port registers (``free_map`` bits, 18 in ``u_buffer_cw0`` and one
+in ``u_buffer_cw1``) arrive 30 to 33.0 ps after the mean (the project's clock report after the ECO),
 so the chip must allow 33 ps at SS on the ports whose paths reach those registers (release 1.0
 met the 30 ps, at 21.0 ps). The registers' clock
 arrivals spread by 49.4 ps at SS and 40.4 ps at FF after the release's ECO (the project's clock
@@ -375,7 +375,7 @@ registers below. What the chip still has to allow for:
 - The bench on the final netlist runs without cell or wire delays (bypass 4 cycles, buffer 5,
   0.926 flits per cycle per lane), so it shows the netlist's cycle behaviour; the timing stands
   in the slack figures.
-- Port registers of ``u_buffer_cw0`` arrive up to 33.0 ps after the mean at SS, 3.0 ps beyond
+- Port registers of ``u_buffer_cw0`` and ``u_buffer_cw1`` arrive up to 33.0 ps after the mean at SS, 3.0 ps beyond
   the 30 ps of the clock section above (pending row ``port_register_arrival``).
 - Earlier runs' open rows (setup, hold, clock-pin slew and data-pin slew in runs p11 to p14) are
   closed in release 1.0; their records are in ``runs/``.

@@ -76,14 +76,20 @@ export ECO_ROUNDS           ?= 6
 export ECO_SWAP_HEADROOM_PS ?= 5
 # Useful skew: the delay that one flavour step of a clock buffer is taken to add at SS (the SS
 # Liberty gives a BUFx4 23.5, 27.7 and 35.2 ps in SLVT, LVT and RVT at 10 ps slew and 2.9 fF), the most
-# that a register on a port path may then lie after the registers' mean (signoff's clocks check
-# holds them to 5% of the period, 50 ps at 1.0 GHz), and the most registers below a buffer
+# that a register on a port path may then lie from the registers' mean, and the most registers
+# below a buffer. The port bound is the specification's 30 ps less 2 ps, since a step from LVT to
+# RVT adds 7.5 ps where 6 are counted; it was 40 ps (signoff's port-skew limit less 10) up to
+# release 1.0.1, whose port registers stood at 33.0 ps before and after its ECO.
 export ECO_SKEW_STEP_PS     ?= 6
-export ECO_SKEW_PORT_PS     ?= 40
+export ECO_SKEW_PORT_PS     ?= 28
 export ECO_SKEW_MAX_SINKS   ?= 64
 # The most that the skew swaps may spread the registers' clock arrivals, at SS and FF: the
 # specification holds every register within 50 ps of every other
 export ECO_SKEW_REGISTERS_PS ?= 50
+# The specification's clock targets (Clocking, Budgets), which the ECO's summary and the own clock
+# check of the final layout judge: register skew, and a port register's offset from the mean
+export REGISTER_SKEW_PS     := 50
+export PORT_OFFSET_PS       := 30
 # Slew by size: the target for a net's worst load pin, 20 ps under the Liberty limit of 320 ps at
 # SS, for the change that routing a net again brings; the least drive step of a resized driver;
 # and the most drivers resized, so that few cells move (p14 had one net over 320 ps)

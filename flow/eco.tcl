@@ -1003,13 +1003,27 @@ foreach {check corner slack margin} $reach {
     puts $summary [format "ECO SHORT %s %s %.2f < %.2f" $check $corner $slack $margin]
   }
 }
-# Register skew after the ECO at SS and FF: the target is read on registers only, the macros
-# apart, and the skew rounds change clock buffers
+# Register skew and the port registers' arrival after the ECO at SS and FF, against the
+# specification's 50 ps between any two registers and 30 ps from the registers' mean for a port
+# register: the skew is read on registers only, the macros apart, and the skew rounds change clock
+# buffers. Printed as ECO MET or ECO SHORT beside the margins above.
+set clock_report::limit_ps $::env(PORT_OFFSET_PS)
 set clock_figures [clock_report::write $reports/clock.rpt]
 foreach corner {ss ff} {
   puts $summary [format "clock %s registers skew_ps %.1f off_mean_ps %.1f mean_ps %.1f" $corner \
     [dict get $clock_figures $corner registers skew_ps] [dict get $clock_figures $corner registers off_mean_ps] \
     [dict get $clock_figures $corner mean_ps]]
+}
+foreach corner {ss ff} {
+  foreach {check group figure limit} [list register_skew registers skew_ps $::env(REGISTER_SKEW_PS) \
+    port_offset port_registers off_mean_ps $::env(PORT_OFFSET_PS)] {
+    set value [dict get $clock_figures $corner $group $figure]
+    if {$value <= $limit} {
+      puts $summary [format "ECO MET %s %s %.2f <= %.2f" $check $corner $value $limit]
+    } else {
+      puts $summary [format "ECO SHORT %s %s %.2f > %.2f" $check $corner $value $limit]
+    }
+  }
 }
 report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded > $reports/setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded > $reports/hold_ff.rpt

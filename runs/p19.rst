@@ -122,8 +122,8 @@ resize, and stopped in its second round::
 
 The hold margin reads 5.14 ps because the port budgets' reference register lies 0.14 ps after the
 mean at SS. Register skew after the ECO is 49.4 ps at SS and 40.4 ps at FF, as after detailed
-route, within the specification's 50 ps. Nineteen port registers, all in ``u_buffer_cw0``
-(``free_map[*]`` among them), arrive 30 to 33.0 ps after the mean at SS, against the
+route, within the specification's 50 ps. Nineteen port registers, ``free_map`` bits (18 in
+``u_buffer_cw0``, one in ``u_buffer_cw1``), arrive 30 to 33.0 ps after the mean at SS, against the
 specification's 30 ps; they did so in p18 too (19, 33.4 ps), from the global-route balance on
 (19 over at global route, 32.9 ps). signoff's port-skew limit of 50 ps passes.
 
