@@ -31,6 +31,11 @@ export BALANCE_TOLERANCE_PS := 8
 # against -32.8 ps) and register skew rose from 38.1 to 69.7 ps at SS.
 export BALANCE_SETUP_KEEP_PS  :=
 export BALANCE_EARLY_LIMIT_PS := 40
+# At global route (see flow/clock_balance.tcl): gates are hung only on tree nets with no late leaf
+# below them, and late leaves give back the tree stage's delay buffers. Both off up to release
+# 1.0.1, whose port registers of u_buffer_cw0 came out of the balance 32.9 ps after the mean.
+export BALANCE_SPARE_LATE_LEAVES ?= 1
+export BALANCE_UNDELAY_LATE      ?= 1
 
 # Timing repair after the tree and after routing
 # SKIP_REPAIR_TIMING=1 leaves repair_timing out of cts and groute, for trials of the layout

@@ -31,6 +31,13 @@ namespace eval clock_balance {
   variable setup_keep_ps ""
   variable early_limit_ps 40.0
   variable held_back 0
+  # With spare_late_leaves, a gate is hung only on a tree net below which no leaf arrives later
+  # than the target, since the gate's load makes every leaf below the net later still; a gate with
+  # no such net within reach stays where it is. On the global route of run p19 the balance hung
+  # four late gates on clknet_leaf_476_clk, whose leaf of u_buffer_cw0.free_map[*] already arrived
+  # 12 ps after the target, and that leaf came out 19 ps later, 48.7 ps after the mean.
+  variable spare_late_leaves 0
+  variable gates_kept 0
 
   # Parasitics again after edits
   proc refresh {} {
@@ -218,6 +225,38 @@ namespace eval clock_balance {
     return $delays
   }
 
+  # The latest arrival at SS of any leaf below each clock net, as {net_name ps ...}: each leaf's
+  # arrival (over up to four sinks) counts for its own net and every net above it
+  proc latest_below {} {
+    set latest {}
+    dict for {net leaf} [leaf_nets [[ord::get_db_block] findNet clk]] {
+      set times {}
+      foreach sink [lrange [lindex $leaf 1] 0 3] {
+        lappend times [arrival_ss $sink]
+      }
+      set arrival [clock_report::mean $times]
+      set seen {}
+      while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+        set name [$net getName]
+        dict set seen $name 1
+        if {![dict exists $latest $name] || [dict get $latest $name] < $arrival} {
+          dict set latest $name $arrival
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set net NULL
+        foreach iterm [[$driver getInst] getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+            set net [$iterm getNet]
+          }
+        }
+      }
+    }
+    return $latest
+  }
+
   # Hang each gate on the tree net whose arrival, plus the gate's delay, comes nearest the target,
   # among the nets driven within reach of the gate (or, where a macro column keeps buffers away,
   # within half as far again as the nearest one). A net takes at most per_net gates so that its
@@ -229,6 +268,12 @@ namespace eval clock_balance {
     foreach {net driver} [tree_nets] {
       lassign [[$driver getInst] getLocation] x y
       lappend taps $net $x $y [arrival_ss $driver]
+    }
+    variable spare_late_leaves
+    variable gates_kept
+    set latest {}
+    if {$spare_late_leaves} {
+      set latest [latest_below]
     }
     set taken {}
     set moved 0
@@ -247,11 +292,19 @@ namespace eval clock_balance {
         if {$distance > $limit || [dict exists $taken $net] && [dict get $taken $net] >= $per_net} {
           continue
         }
+        if {$spare_late_leaves && $net ne $current && [dict exists $latest [$net getName]] &&
+            [dict get $latest [$net getName]] > $target} {
+          continue
+        }
         set cost [expr {abs($arrival + [dict get $delays [$gate getName]] - $target) + 0.05 * $distance}]
         if {$cost < $best_cost} {
           set best $net
           set best_cost $cost
         }
+      }
+      if {$best eq "" && $spare_late_leaves} {
+        incr gates_kept
+        continue
       }
       if {$best eq ""} {
         error "clock_balance: no free tree net within $limit um of [$gate getName]"
@@ -370,6 +423,77 @@ namespace eval clock_balance {
       }
     }
     return $in_front
+  }
+
+  # Late leaves give back delay buffers. The tree stage delays early leaves on placement
+  # estimates; on global-route parasitics some of them come out late, and the passes below only add
+  # delay. A leaf later than the target by more than the tolerance loses, nearest its driver first,
+  # the delay buffers (cell, named clock_balance_*, each driving the next alone) in front of its
+  # driver, while the delay that each buffer is measured to add still leaves the leaf no earlier
+  # than the tolerance before the target. Returns {leaves late buffers removed}.
+  proc undelay_late_leaves {cell target tolerance_ps} {
+    worst_slack -max
+    set leaves [leaf_nets [[ord::get_db_block] findNet clk]]
+    set late_leaves 0
+    set removals {}
+    dict for {net leaf} $leaves {
+      lassign $leaf driver_input sinks
+      if {$driver_input eq "NULL"} {
+        continue
+      }
+      set times {}
+      foreach sink [lrange $sinks 0 3] {
+        lappend times [arrival_ss $sink]
+      }
+      set late [expr {[clock_report::mean $times] - $target}]
+      if {$late <= $tolerance_ps} {
+        continue
+      }
+      incr late_leaves
+      set input $driver_input
+      while {1} {
+        set upstream [$input getNet]
+        set driver [$upstream getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ne $cell || ![string match clock_balance_* [$inst getName]]} {
+          break
+        }
+        set loads 0
+        foreach iterm [$upstream getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads != 1} {
+          break
+        }
+        set buffer_input [$inst findITerm A]
+        set added [expr {[arrival_ss $input] - [arrival_ss $buffer_input]}]
+        if {$late - $added < -$tolerance_ps} {
+          break
+        }
+        set late [expr {$late - $added}]
+        lappend removals $inst $input
+        set input $buffer_input
+      }
+    }
+    if {[llength $removals]} {
+      before_edit
+      # Upstream buffers first, so that each load pin still exists when its buffer goes
+      foreach {load inst} [lreverse $removals] {
+        set upstream [[$inst findITerm A] getNet]
+        set own [$load getNet]
+        $load disconnect
+        $load connect $upstream
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $own
+      }
+      refresh
+    }
+    return [list $late_leaves [expr {[llength $removals] / 2}]]
   }
 
   # Passes of measure and delay on every leaf below clk; the first pass puts one buffer on each

@@ -38,6 +38,18 @@ proc congested_cells {file} {
   return $count
 }
 
+# Register skew and the port registers' offset from the registers' mean at SS and FF after a step,
+# into the summary: the specification holds them to 50 and 30 ps (REGISTER_SKEW_PS, PORT_OFFSET_PS)
+set clock_report::limit_ps $::env(PORT_OFFSET_PS)
+proc clock_line {label figures} {
+  foreach corner {ss ff} {
+    puts $::summary [format "clock %-11s %s mean_ps %.1f register_skew_ps %.1f port_offset_ps %.1f port_over %d" \
+      $label $corner [dict get $figures $corner mean_ps] [dict get $figures $corner registers skew_ps] \
+      [dict get $figures $corner port_registers off_mean_ps] [dict get $figures $corner port_registers over]]
+  }
+  flush $::summary
+}
+
 # Scan enable tree
 set port_buffer [[lindex [[[ord::get_db_block] findNet scan_en] getITerms] 0] getInst]
 set scan_enable [[$port_buffer findITerm Y] getNet]
@@ -70,13 +82,14 @@ timing_summary global_route
 # buffers, with every arrival read on global-route parasitics. One delay buffer adds about 22 ps
 # there, nearly three tolerances, so only leaves early by two tolerances get one in the first
 # pass, and no leaf is delayed beyond the tolerance after the target.
-clock_report::write $reports/clock_first.rpt
+clock_line first_route [clock_report::write $reports/clock_first.rpt]
 set block [ord::get_db_block]
 set clock_balance::parasitics global_routing
 set clock_balance::first_pass_gaps 2
 set clock_balance::stay_within_tolerance 1
 set clock_balance::setup_keep_ps $::env(BALANCE_SETUP_KEEP_PS)
 set clock_balance::early_limit_ps $::env(BALANCE_EARLY_LIMIT_PS)
+set clock_balance::spare_late_leaves $::env(BALANCE_SPARE_LATE_LEAVES)
 global_route -start_incremental
 set target [clock_balance::target 0.95 [clock_balance::leaf_nets [$block findNet clk]]]
 puts $summary [format "balance_target_ss_ps %.1f" $target]
@@ -99,7 +112,12 @@ if {[llength $late_gates]} {
   set moved [clock_balance::hang_gates $late_gates [clock_balance::gate_delays $late_gates] $target \
     $::env(GATE_TAP_REACH_UM) 4]
 }
-puts $summary "balance_late_gates [llength $late_gates] moved $moved"
+puts $summary "balance_late_gates [llength $late_gates] moved $moved kept $clock_balance::gates_kept"
+if {$::env(BALANCE_UNDELAY_LATE)} {
+  lassign [clock_balance::undelay_late_leaves $::env(BALANCE_BUFFER) $target $::env(BALANCE_TOLERANCE_PS)] \
+    late_leaves undelayed
+  puts $summary "balance_late_leaves $late_leaves delay_buffers_removed $undelayed"
+}
 set serial_before $clock_balance::serial
 set history [clock_balance::delay_early_leaves $::env(BALANCE_BUFFER) $target \
   $::env(BALANCE_TOLERANCE_PS) $::env(BALANCE_PASSES)]
@@ -111,7 +129,7 @@ foreach step $history {
   puts $summary [format "balance_pass %d early %d late %d least_ps %.1f" {*}$step]
 }
 puts $summary "balance_buffers [expr {$clock_balance::serial - $serial_before}]"
-clock_report::write $reports/clock_balanced.rpt
+clock_line balanced [clock_report::write $reports/clock_balanced.rpt]
 timing_summary balanced
 
 # Electrical and timing repair on global-route parasitics
@@ -144,6 +162,7 @@ step_record repair_timing {def segments}
 for {set cycle 2} {$cycle <= $::env(GROUTE_REPAIR_CYCLES) && !$::env(SKIP_REPAIR_TIMING)} {incr cycle} {
   estimate_parasitics -global_routing
   timing_summary "cycle[expr {$cycle - 1}]"
+  clock_line "cycle[expr {$cycle - 1}]" [clock_report::write $reports/clock_cycle[expr {$cycle - 1}].rpt]
   if {[worst_slack -max -corner ss] >= $::env(GROUTE_SETUP_MARGIN_PS) && [worst_slack -min -corner ff] >= 0} {
     break
   }
@@ -186,7 +205,7 @@ estimate_parasitics -global_routing
 timing_summary repaired
 write_db $stage_dir/$::env(DESIGN).odb
 
-clock_report::write $reports/clock.rpt
+clock_line repaired [clock_report::write $reports/clock.rpt]
 report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew cap fanout} \
   -format full_clock_expanded > $reports/setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded > $reports/hold_ff.rpt
