@@ -93,7 +93,6 @@ set clock_balance::spare_late_leaves $::env(BALANCE_SPARE_LATE_LEAVES)
 global_route -start_incremental
 set target [clock_balance::target 0.95 [clock_balance::leaf_nets [$block findNet clk]]]
 puts $summary [format "balance_target_ss_ps %.1f" $target]
-set before_balance [clock_balance::placed_cells]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -118,6 +117,11 @@ if {$::env(BALANCE_UNDELAY_LATE)} {
     late_leaves undelayed
   puts $summary "balance_late_leaves $late_leaves delay_buffers_removed $undelayed"
 }
+# The cells that legalization keeps where they stand, listed after the buffers' return: a list
+# taken before it held the removed buffers, whose database slots the delay passes' new buffers
+# then took, so that four new buffers were locked unlegalized over clock buffers (DPL-0033 in
+# trial Ta)
+set before_balance [clock_balance::placed_cells]
 set serial_before $clock_balance::serial
 set history [clock_balance::delay_early_leaves $::env(BALANCE_BUFFER) $target \
   $::env(BALANCE_TOLERANCE_PS) $::env(BALANCE_PASSES)]
