@@ -420,7 +420,62 @@ empty until routing is reached.
      - 78,622
      - 12,667
      - `p19.rst`
+   * - T0, P16T
+     - 9b29b72's global route with an analysis hook, on p19's tree and on a tree of f90c68e
+     - global route (trace; T0 to the electrical repair, P16T to the balance)
+     - -160.8 (T0, balanced)
+     - -37.415
+     - -19.1
+     - 0
+     - not run
+     - not read
+     - not read
+     - `p20.rst`
+   * - Ta, Tb, Tc
+     - d90998c's balance on p19's tree (both changes, buffers' return only, gate rule only)
+     - global route (trials; Ta and Tb stopped at the placement check, Tc after the balance)
+     - -63.2, -30.2, not read
+     - -0.239, -0.102, not read
+     - +7.0, +7.0, not read
+     - 0
+     - not run
+     - not read
+     - not read
+     - `p20.rst`
+   * - E3
+     - c498525's ECO on p19's routed database
+     - ECO (trial)
+     - +2.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - not read
+     - not read
+     - `p20.rst`
+   * - E4
+     - the ECO with a 4 ps setup margin on p20's routed database
+     - ECO (trial)
+     - +4.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - not read
+     - not read
+     - `p20.rst`
+   * - p20
+     - 46c8681 from empty (release 1.0.2)
+     - signoff (SIGNOFF PASS)
+     - +2.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 78,596
+     - 12,663.9
+     - `p20.rst`
 
-The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``, ``p19_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
+The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``, ``p19_routed.png``, ``p20_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``
 draws the routed wires from a GDS.
