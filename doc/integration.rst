@@ -155,24 +155,22 @@ to the link timing above and to the agents' 350 ps budgets.
      - mean clock arrival at the registers, from the ``clk`` pin
      - where the final run reports it
    * - SS (0.63 V, 100 C)
-     - 320.2 ps in release 1.0.1 (run p19; release 1.0: 322.0 ps)
+     - 321.0 ps in release 1.0.2 (run p20; release 1.0.1: 320.2 ps)
      - ``clock_mean_ps`` in ``summary_func_ss.rpt``
    * - TT
-     - 246.4 ps (signoff's clocks check on the same layout; no TT view is written)
+     - 247.3 ps (signoff's clocks check on the same layout; no TT view is written)
      - signoff's figure ``clock_arrival_clk_func_TT_ns``
    * - FF
-     - 208.5 ps in release 1.0.1 (release 1.0: 208.9 ps)
+     - 209.5 ps in release 1.0.2 (release 1.0.1: 208.5 ps)
      - ``clock_mean_ps`` in ``summary_func_ff.rpt``
 
-In release 1.0.1 the port registers lie within 33.0 ps of the mean at SS, 27.3 ps at TT and
-24.5 ps at FF (signoff's port-skew items, 8,274 port registers). At SS that is 3.0 ps beyond the
-30 ps that the chip was to assume: 19 port registers (``free_map`` bits, 18 in ``u_buffer_cw0`` and one
-in ``u_buffer_cw1``) arrive 30 to 33.0 ps after the mean (the project's clock report after the ECO),
-so the chip must allow 33 ps at SS on the ports whose paths reach those registers (release 1.0
-met the 30 ps, at 21.0 ps). The registers' clock
-arrivals spread by 49.4 ps at SS and 40.4 ps at FF after the release's ECO (the project's clock
-report, registers only), within 50 ps. signoff's clock skew figure for the release, 49.4 ps, is
-the spread of the registers' clock arrivals at SS on the final layout. The chip plans its tree with the views' means.
+In release 1.0.2 every port register lies within 23.8 ps of the registers' mean at SS
+and 20.0 ps at FF (the project's clock-arrival check of the final layout), and signoff's
+port-skew items read 23.8 ps at SS, 21.3 ps at TT and 20.0 ps at FF (8,274 port
+registers), within the 30 ps that the chip assumes. Release 1.0.1 had 19 port registers
+(``free_map`` bits of ``u_buffer_cw0`` and ``u_buffer_cw1``) up to 33.0 ps after the mean at SS.
+The registers' clock arrivals spread by 45.5 ps at SS and 40.0 ps at FF, within
+50 ps. signoff's clock skew figure for the release, 45.5 ps, is the spread of the registers' clock arrivals at SS on the final layout. The chip plans its tree with the views' means.
 
 Straps
 ======
@@ -235,11 +233,11 @@ Static IR drop adds between levels, so the limit is shared out. This level's sha
 supply per rail (21 mV at 0.7 V), from the M9 straps down to the worst cell, with every macro taken
 at 1.5 mW. The chip's grid must bring the supply to the stop's M9 straps within its own total limit
 less that 3%. The plan estimated about 60 mW at TT under the sustained workload. signoff's power
-and ir checks on release 1.0.1 (run p19) give 190.3 mW on the bench's workload at TT, about
-270 mA per rail at 0.7 V, and a worst static drop of 14.1 mV (2.01%) on VDD and 10.8 mV (1.54%)
+and ir checks on release 1.0.2 (run p20) give 190.3 mW on the bench's workload at TT, about
+270 mA per rail at 0.7 V, and a worst static drop of 19.1 mV (2.72%) on VDD and 10.8 mV (1.54%)
 on VSS with the M9 straps as ideal supplies. signoff takes each macro at its own Liberty power
 under the workload plus the 1.5 mW that the limits add, about 6.9 mW a macro rather than 1.5 mW,
-so the drop is computed with the macros' larger share. Its split on release 1.0.1:
+so the drop is computed with the macros' larger share. Its split on release 1.0.2:
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +253,7 @@ so the drop is computed with the macros' larger share. Its split on release 1.0.
    * - logic
      - 23.4
    * - standard cells in all
-     - 52.0
+     - 51.9
 
 Hand-off views
 ==============
@@ -344,29 +342,27 @@ macro in the trial on the placed database, so they do not rest on the macros' vi
    * - figure
      - state
    * - clock latency at SS and FF
-     - 320.2 ps at SS and 208.5 ps at FF in the views of release 1.0.1 (``clock_mean_ps``)
+     - 321.0 ps at SS and 209.5 ps at FF in the views of release 1.0.2 (``clock_mean_ps``)
    * - port registers within 30 ps of the mean
-     - not met in release 1.0.1: 33.0 ps at worst at SS (19 registers of ``u_buffer_cw0`` over
-       30 ps), 24.5 ps at FF; release 1.0 met it (21.0 ps)
+     - met in release 1.0.2: 23.8 ps at worst at SS, 20.0 ps at FF (own clock-arrival
+       check of the final layout); release 1.0.1 missed it at SS (33.0 ps)
    * - static IR drop per rail
-     - 14.1 mV (VDD) and 10.8 mV (VSS) by signoff's ir check on release 1.0.1, with each macro
+     - 19.1 mV (VDD) and 10.8 mV (VSS) by signoff's ir check on release 1.0.2, with each macro
        at its Liberty power plus 1.5 mW
    * - DRC and LVS of the GDS
-     - both pass in signoff's full run on release 1.0.1: DRC on 64 of the die's 320 windows (0
-       on the 258 judged rules; 43,452 markers in 17 rules that stock blocks break too, not
-       judged), LVS with the macros as black boxes and the cells' metal traced to their pins
+     - both pass in signoff's full run on release 1.0.2: DRC on 64 of the die's 320 windows
+       (0 on the judged rules; 43,133 markers in rules that stock blocks break too, not judged), LVS with the macros as black boxes and the cells' metal traced to their pins
    * - abutment check on the final LEF
-     - passed on the LEF of release 1.0.1 (``make signoff``): 1,296 ring pairs, 1,296 agent pins
+     - passed on the LEF of release 1.0.2 (``make signoff``): 1,296 ring pairs, 1,296 agent pins
        in 8 buses
 
 Open items that integration has to know
 =======================================
 
-Release 1.0.1 (commit 8cb1a2c, run p19; ``doc/releases.rst``) is signed off, and
-``signoff/pending`` holds one row of the project's own, ``port_register_arrival``, for the port
-registers below. What the chip still has to allow for:
+Release 1.0.2 (commit 46c8681, run p20; ``doc/releases.rst``) is signed off, and
+``signoff/pending`` is empty. What the chip still has to allow for:
 
-- Timing margin: setup at SS is met by 2.2 ps and hold at FF by 5.4 ps inside the block, after
+- Timing margin: setup at SS is met by 2.0 ps and hold at FF by 5.4 ps inside the block, after
   the 25 ps setup and 8 ps hold uncertainties. The clock must not be planned above 1.0 GHz at
   SS on these views, and the chip's OCV on the block adds to its own.
 - The macros: every path through a ``fakeregfile_64x64`` rests on its typical-only view with a
@@ -375,7 +371,5 @@ registers below. What the chip still has to allow for:
 - The bench on the final netlist runs without cell or wire delays (bypass 4 cycles, buffer 5,
   0.926 flits per cycle per lane), so it shows the netlist's cycle behaviour; the timing stands
   in the slack figures.
-- Port registers of ``u_buffer_cw0`` and ``u_buffer_cw1`` arrive up to 33.0 ps after the mean at SS, 3.0 ps beyond
-  the 30 ps of the clock section above (pending row ``port_register_arrival``).
 - Earlier runs' open rows (setup, hold, clock-pin slew and data-pin slew in runs p11 to p14) are
   closed in release 1.0; their records are in ``runs/``.

@@ -43,3 +43,17 @@ release.
        up to 33.0 ps from the mean at SS, over the specification's 30 ps (1.0: 21.0 ps): a listed
        miss, the row ``port_register_arrival`` in ``signoff/pending``, which was added after the
        release.
+   * - 1.0.2
+     - 46c8681
+     - p20, ``runs/p20.rst``
+     - SIGNOFF PASS, 29 checks, lock among them; frozen, antenna, rebuilt, levels and record not
+       applicable. ``make signoff THREADS=12`` from an empty build folder at the commit, with the
+       locked limits beside the clone. Own checks passed (scan shift of 16 chains, four-state
+       reset, SLVT 11.5%, floorplan 11 rules, abutment, and the new clock-arrival check).
+     - Port registers within the specification's 30 ps of the mean clock arrival again: the
+       global-route balance hangs clock gates only on tree nets with no late leaf below them and
+       takes back the tree stage's delay buffers from leaves that come out late; 23.8 ps at SS
+       and 20.0 ps at FF (1.0.1: 33.0 and 24.5 ps), register skew 45.5 and 40.0 ps. A new own
+       check of ``make signoff`` judges both figures on the final layout, and the ECO prints them
+       as ``ECO MET`` or ``ECO SHORT``. RTL, constraints and targets as in 1.0.1. Setup +2.0 ps
+       at SS, hold +5.4 ps at FF.
