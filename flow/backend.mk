@@ -64,8 +64,11 @@ export DETAILED_ROUTE_ITERATIONS ?= 64
 # hold margin, one for hold its setup slack at the setup margin. The stage ends with each margin
 # against what it reached (ECO MET or ECO SHORT in its summary and on make's output).
 # Setup margin: the flow's setup at SS agreed with signoff's to 0.1 ps on the same extraction in
-# run p11, and both read +1.0 ps on run p16e's layout; 2 ps covers that with room to spare.
-export ECO_SETUP_MARGIN_PS  ?= 2
+# run p11, and both read +1.0 ps on run p16e's layout. The ECO stops once the margin is met, so the
+# margin is also where setup ends: at 2 ps, run p20 ended at +2.05 ps, below release 1.0.1's
+# +2.22 ps. At 4 ps, trial E4 on p20's routed database reached +4.66 ps with hold, register skew
+# and port-register offsets unchanged (465 swaps against 417).
+export ECO_SETUP_MARGIN_PS  ?= 4
 # Hold margin: hold at FF differed by 2.4 ps between the flow and signoff in run p11 (-9.1 ps in
 # the flow, -11.5 ps in signoff), and signoff also times hold at TT, which the flow does not; 5 ps
 # is twice the difference seen. The stage adds the port budgets' reference-register offset to it.
