@@ -11,9 +11,9 @@ ringstop,excepted_endpoints,0
 ringstop,exceptions,2
 ringstop,hold_slack_ns,0.005392
 ringstop,period_ns,1
-ringstop,power_mw,190.279
+ringstop,power_mw,190.284
 ringstop,ring_edge_ratio,1.25
-ringstop,setup_slack_ns,0.002046
+ringstop,setup_slack_ns,0.004658
 ringstop,synth_cells,64106
 ringstop,timed_endpoints,75718
 ringstop,wire_length_um,984670
