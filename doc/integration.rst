@@ -155,16 +155,16 @@ to the link timing above and to the agents' 350 ps budgets.
      - mean clock arrival at the registers, from the ``clk`` pin
      - where the final run reports it
    * - SS (0.63 V, 100 C)
-     - 321.0 ps in release 1.0.2 (run p20; release 1.0.1: 320.2 ps)
+     - 321.0 ps in release 1.0.3 (run p21; release 1.0.2 the same, release 1.0.1: 320.2 ps)
      - ``clock_mean_ps`` in ``summary_func_ss.rpt``
    * - TT
      - 247.3 ps (signoff's clocks check on the same layout; no TT view is written)
      - signoff's figure ``clock_arrival_clk_func_TT_ns``
    * - FF
-     - 209.5 ps in release 1.0.2 (release 1.0.1: 208.5 ps)
+     - 209.5 ps in release 1.0.3 (release 1.0.2 the same, release 1.0.1: 208.5 ps)
      - ``clock_mean_ps`` in ``summary_func_ff.rpt``
 
-In release 1.0.2 every port register lies within 23.8 ps of the registers' mean at SS
+In release 1.0.3, as in 1.0.2, every port register lies within 23.8 ps of the registers' mean at SS
 and 20.0 ps at FF (the project's clock-arrival check of the final layout), and signoff's
 port-skew items read 23.8 ps at SS, 21.3 ps at TT and 20.0 ps at FF (8,274 port
 registers), within the 30 ps that the chip assumes. Release 1.0.1 had 19 port registers
@@ -233,11 +233,11 @@ Static IR drop adds between levels, so the limit is shared out. This level's sha
 supply per rail (21 mV at 0.7 V), from the M9 straps down to the worst cell, with every macro taken
 at 1.5 mW. The chip's grid must bring the supply to the stop's M9 straps within its own total limit
 less that 3%. The plan estimated about 60 mW at TT under the sustained workload. signoff's power
-and ir checks on release 1.0.2 (run p20) give 190.3 mW on the bench's workload at TT, about
+and ir checks on release 1.0.3 (run p21) give 190.3 mW on the bench's workload at TT, about
 270 mA per rail at 0.7 V, and a worst static drop of 19.1 mV (2.72%) on VDD and 10.8 mV (1.54%)
 on VSS with the M9 straps as ideal supplies. signoff takes each macro at its own Liberty power
 under the workload plus the 1.5 mW that the limits add, about 6.9 mW a macro rather than 1.5 mW,
-so the drop is computed with the macros' larger share. Its split on release 1.0.2:
+so the drop is computed with the macros' larger share. Its split on release 1.0.3:
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,7 @@ so the drop is computed with the macros' larger share. Its split on release 1.0.
    * - logic
      - 23.4
    * - standard cells in all
-     - 51.9
+     - 52.0
 
 Hand-off views
 ==============
@@ -342,27 +342,27 @@ macro in the trial on the placed database, so they do not rest on the macros' vi
    * - figure
      - state
    * - clock latency at SS and FF
-     - 321.0 ps at SS and 209.5 ps at FF in the views of release 1.0.2 (``clock_mean_ps``)
+     - 321.0 ps at SS and 209.5 ps at FF in the views of release 1.0.3 (``clock_mean_ps``)
    * - port registers within 30 ps of the mean
-     - met in release 1.0.2: 23.8 ps at worst at SS, 20.0 ps at FF (own clock-arrival
+     - met in release 1.0.3: 23.8 ps at worst at SS, 20.0 ps at FF (own clock-arrival
        check of the final layout); release 1.0.1 missed it at SS (33.0 ps)
    * - static IR drop per rail
-     - 19.1 mV (VDD) and 10.8 mV (VSS) by signoff's ir check on release 1.0.2, with each macro
+     - 19.1 mV (VDD) and 10.8 mV (VSS) by signoff's ir check on release 1.0.3, with each macro
        at its Liberty power plus 1.5 mW
    * - DRC and LVS of the GDS
-     - both pass in signoff's full run on release 1.0.2: DRC on 64 of the die's 320 windows
+     - both pass in signoff's full run on release 1.0.3: DRC on 64 of the die's 320 windows
        (0 on the judged rules; 43,133 markers in rules that stock blocks break too, not judged), LVS with the macros as black boxes and the cells' metal traced to their pins
    * - abutment check on the final LEF
-     - passed on the LEF of release 1.0.2 (``make signoff``): 1,296 ring pairs, 1,296 agent pins
+     - passed on the LEF of release 1.0.3 (``make signoff``): 1,296 ring pairs, 1,296 agent pins
        in 8 buses
 
 Open items that integration has to know
 =======================================
 
-Release 1.0.2 (commit 46c8681, run p20; ``doc/releases.rst``) is signed off, and
+Release 1.0.3 (commit 8ae75d3, run p21; ``doc/releases.rst``) is signed off, and
 ``signoff/pending`` is empty. What the chip still has to allow for:
 
-- Timing margin: setup at SS is met by 2.0 ps and hold at FF by 5.4 ps inside the block, after
+- Timing margin: setup at SS is met by 4.7 ps and hold at FF by 5.4 ps inside the block, after
   the 25 ps setup and 8 ps hold uncertainties. The clock must not be planned above 1.0 GHz at
   SS on these views, and the chip's OCV on the block adds to its own.
 - The macros: every path through a ``fakeregfile_64x64`` rests on its typical-only view with a

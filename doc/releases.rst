@@ -57,3 +57,15 @@ release.
        check of ``make signoff`` judges both figures on the final layout, and the ECO prints them
        as ``ECO MET`` or ``ECO SHORT``. RTL, constraints and targets as in 1.0.1. Setup +2.0 ps
        at SS, hold +5.4 ps at FF.
+   * - 1.0.3
+     - 8ae75d3
+     - p21, ``runs/p21.rst``
+     - SIGNOFF PASS, 29 checks, lock among them; frozen, antenna, rebuilt, levels and record not
+       applicable. ``make signoff THREADS=12`` from an empty build folder at the commit, with the
+       locked limits beside the clone. Own checks passed (scan shift of 16 chains, four-state
+       reset, SLVT 11.5%, floorplan 11 rules, abutment, clock arrival).
+     - The ECO's setup margin is 4 ps (was 2), since the stage stops once its margins are met:
+       setup +4.7 ps at SS (1.0.2: +2.0, 1.0.1: +2.2), 465 Vt swaps (1.0.2: 417). Hold +5.4 ps
+       at FF, register skew 45.5 and 40.0 ps, port registers within 23.8 and 20.0 ps of the
+       mean at SS and FF, wires, cells and power as in 1.0.2. RTL, constraints and targets as
+       in 1.0.2.

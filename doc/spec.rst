@@ -827,12 +827,12 @@ the hold buffers and the routed wires are in, so about 100 mA flows in each rail
 show at most about 0.2 ohm from the M9 pins to the worst cell. Each macro column draws 7.5 mW
 (10.7 mA) through its M5 straps. `Power grid`_ works the budget out level by level.
 
-signoff's power check on routed layouts gives more than this plan. On release 1.0.2 (run p20) it
-reads 190.3 mW under the workload at TT (release 1.0.1, run p19: 190.3 mW), of which the standard
-cells take 51.9 mW (clock network 17.2, registers 11.4, logic 23.4) against the 40 mW planned,
+signoff's power check on routed layouts gives more than this plan. On release 1.0.3 (run p21) it
+reads 190.3 mW under the workload at TT (releases 1.0.1 and 1.0.2, runs p19 and p20: 190.3 mW),
+of which the standard cells take 52.0 mW (clock network 17.2, registers 11.4, logic 23.4) against the 40 mW planned,
 and the macros 138.3 mW. signoff adds the limits' 1.5 mW a macro to each macro's own Liberty power
 under the workload, so each macro counts about 6.9 mW rather than 1.5 mW, and the IR drop of
-2.72% (VDD) and 1.54% (VSS) on release 1.0.2 is computed with that larger share.
+2.72% (VDD) and 1.54% (VSS) on release 1.0.3 is computed with that larger share.
 
 Threshold voltage mix
 ---------------------
@@ -937,19 +937,21 @@ are estimates. The testbench figures are from the RTL at INJ_DEPTH 1.
      - not run by signoff (no routed database); PSM on the global-route database of p9b with default
        activity, 129 mW of cells at SS: 2.38% (VDD) and 2.33% (VSS)
      - run p9b, global-route database
-   * - port register arrival from the mean, release 1.0.2
+   * - port register arrival from the mean, release 1.0.3
      - 30 ps at SS and FF
      - 23.8 ps at SS and 20.0 ps at FF on the final layout, none beyond; 19.9 and 17.9 ps after
-       global route (release 1.0.1, run p19: 33.0 ps at SS, 19 beyond)
-     - run p20, ``make check-clock``
-   * - register skew, release 1.0.2
+       global route (release 1.0.2, run p20: the same; release 1.0.1, run p19: 33.0 ps at SS, 19
+       beyond)
+     - run p21, ``make check-clock``
+   * - register skew, release 1.0.3
      - 50 ps at SS and FF
-     - 45.5 and 40.0 ps on the final layout (run p19: 49.4 and 40.4 ps)
-     - run p20, ``make check-clock``
-   * - setup and hold, release 1.0.2, func at SS, TT and FF
+     - 45.5 and 40.0 ps on the final layout (run p20 the same; run p19: 49.4 and 40.4 ps)
+     - run p21, ``make check-clock``
+   * - setup and hold, release 1.0.3, func at SS, TT and FF
      - met
-     - setup +2.0, +145.3 and +216.3 ps; hold +13.8, +12.7 and +5.4 ps
-     - run p20, signoff
+     - setup +4.7, +145.3 and +216.3 ps; hold +13.8, +12.7 and +5.4 ps (release 1.0.2, run
+       p20: setup +2.0 ps at SS, the rest the same)
+     - run p21, signoff
 
 The placed slack per stage in each run, in ps:
 
