@@ -130,6 +130,7 @@ Each agent must follow the link and credit rules of ``interface.rst``:
   sends, because data ends a transaction, and the ring's freedom from deadlock depends on it.
 - It sends the head and tail of a data packet in order, with no other data flit between them,
   and never sends class 3.
+- It writes the same destination, class and opcode into both flits of a data packet.
 - It generates the check bits of every flit it sends and checks those it receives. The stop does
   neither for ring traffic.
 

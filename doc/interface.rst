@@ -252,7 +252,8 @@ Bits 31 to 0 are the header, 287 to 32 the payload and 319 to 288 the check bits
 
 A request or snoop packet is one flit with ``last`` set. A data packet is a head (``last`` clear)
 and a tail (``last`` set), and the stop gives both the same header apart from bit 14. An agent
-sends the two flits of a data packet in order, with no other data flit between them, and request
+writes the same destination, class and opcode into both flits of a data packet. It sends the two
+flits of a data packet in order, with no other data flit between them, and request
 or snoop flits may come between. ``now`` is the stop's 10-bit cycle counter, 0 in the first cycle
 after reset. Bit 15 of a flit that leaves on a lane is set exactly when its destination stop is the
 neighbour on that lane (east neighbour ``stop_id`` + 1 mod 12 for clockwise lanes, west neighbour
@@ -331,11 +332,12 @@ register as it was, unless afterwards 4 <= BUBBLE <= res[v] for every VC, the th
 to at most 64 and LANE_ENABLE is not zero. From the reset values, for example, BUBBLE = 21 and
 VC_RESERVE = 30, 20, 20 are refused, and VC_RESERVE = 8, 8, 48 is accepted.
 
-An accepted value holds from the cycle after the unit takes the request. BUBBLE applies at once.
+An accepted value holds from the cycle after the unit takes the request. BUBBLE applies to the
+reservation steps from the cycle after the take, and to injected heads from the cycle after that.
 LANE_ENABLE steers flits written into the injection queues from then on, and a disabled lane still
-carries transit flits. Each lane output adopts a new VC_RESERVE by steps of one per cycle, at most
-one VC per output per cycle, lowest VC first and lowering before raising. Lowering VC v waits while
-its room is below BUBBLE, and raising waits while the effective reservations sum to 64.
+carries transit flits. Each lane output adopts a new VC_RESERVE by steps of one. Lowering VC v waits while its room is
+below BUBBLE, and raising waits while the effective reservations sum to 64. Each cycle the lowest
+VC that may lower moves by one, and only when none may, the lowest VC that may raise.
 
 Requests and responses
 ----------------------
@@ -522,16 +524,16 @@ pins. Every flit is at the output pins exactly three cycles after its grant.
      - grant + 2
      -
    * - configuration response head at the output pins, from the cycle the unit takes the
-       request (the cycle it would otherwise be on ``core_ej``)
-     - at least 4
+       request (the cycle it would otherwise be on ``core_ej``), when granted at once
+     - 4
      -
    * - next flit taken by the configuration unit, from the cycle it took a flit that it dropped
-       or did not answer
-     - at least 5
+       or did not answer, when granted at once
+     - 5
      -
    * - next flit taken by the configuration unit, from the cycle the response tail of its previous
-       request is at the output pins
-     - at least 2
+       request is at the output pins, when granted at once
+     - 2
      -
 
 So a flit that bypasses returns its credit in cycle 3 and appears at the output in cycle 4. The

@@ -837,8 +837,8 @@ under the workload, so each macro counts about 6.9 mW rather than 1.5 mW, and th
 Threshold voltage mix
 ---------------------
 
-SLVT cells may be at most 35% of cells. Synthesis maps to RVT, and LVT or SLVT cells are used only
-where timing needs them, such as the AL and head advance paths.
+SLVT cells may be at most 35% of cells. Synthesis maps logic to LVT and SLVT only and reads RVT
+for the clock gates that the RTL instantiates, and the ECO swaps flavours where setup or hold needs it.
 
 Measured
 ========
