@@ -458,9 +458,11 @@ Where requests meet
        the core data queue.
    * - room of a lane output and VC
      - transit heads and injected heads
-     - After 16 cycles in which an injected head of that VC is valid and short of room, transit
-       heads of that VC to that output wait until an injected head is granted there, for at most
-       16 cycles. The next hold needs 16 more such cycles. Tails are never held.
+     - After 16 cycles in which an injected head of that VC, or a lowering of its effective
+       reservation, is short of room, transit heads of that VC to that output wait until an
+       injected head is granted there or neither waits any more, or until 64 cycles in a row pass
+       with no credit of that VC back from that output. The count restarts when a hold ends, when
+       an injected head of the VC is granted there and when neither waits. Tails are never held.
    * - core ejection output
      - a flit for the core and a flit for the configuration unit
      - One grant per cycle as for any output. When the unit's flit is granted, ``core_ej_valid`` is

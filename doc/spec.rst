@@ -221,13 +221,25 @@ Starvation hold
 ---------------
 
 A steady stream of transit flits can keep the room of a VC at 2 or 3, below the BUBBLE that
-injection needs, for as long as the stream lasts. For each lane output and VC the allocator
-therefore counts the cycles in which an injection head of that VC routed there is valid and short
-of room. At STARVE_WAIT (16) it sets a hold, and transit heads of that VC to that output are not
-eligible. Transit tails still pass, since each closes a packet that already holds the output. The
-hold ends when an injection head of the VC is granted there, or after STARVE_HOLD (16) cycles. The
-count then restarts from zero, so transit gets at least 16 cycles between holds and a full ring
-cannot lock up behind a hold.
+injection needs, for as long as the stream lasts. The same stream can keep a lowering of the VC's
+effective reservation waiting (next section). For each lane output and VC the allocator therefore
+counts the cycles in which an injection head of that VC routed there, or a lowering of that VC's
+reservation, is short of room. At STARVE_WAIT (16) it sets a hold, and transit heads of that VC to
+that output are not eligible. Transit tails still pass, since each closes a packet that already
+holds the output. The hold ends when an injection head of the VC is granted there, when neither an
+injection head nor a lowering of the VC waits there any more, or after STARVE_QUIET (64) cycles in a
+row in which no credit of the VC came back from that output. The count restarts from zero when a
+hold ends, when an injection head of the VC is granted to the output, and when neither waits there.
+
+During a hold only tails and injected heads of the VC can join its entries downstream, so every
+returned credit adds to the room, and a head leaves however slowly the downstream frees its
+entries, as long as it frees one at least every 64 cycles. With the reset values and a downstream
+that returns one request credit every 8 cycles, for example, the room climbs from 1 to BUBBLE in at
+most 24 cycles of hold. A hold ends at the latest 64 cycles after the last entry that its VC held
+downstream, or that a tail took during the hold, is freed. When every stop of a ring holds the same lane and VC at once and no
+flit of it can move, no credit comes back, so every hold ends 64 cycles later and transit moves
+under the bubble rule. A downstream that returns nothing for 64 cycles is stalled rather than
+slow, since the credit loop is 8 cycles and a lane buffer holds 64 flits.
 
 Effective reservations
 ----------------------
@@ -235,7 +247,8 @@ Effective reservations
 A new VC_RESERVE is adopted by steps. Each cycle at most one VC of each lane output moves its
 ``res_eff`` by one toward the register's value. Lowering VC v is allowed only while its room is at
 least BUBBLE, raising only while the sum of ``res_eff`` is below 64, lowest VC first and lowering
-before raising. So ``occ[v] <= res_eff[v]`` and the sum of ``res_eff`` stays at most 64 at every
+before raising. A lowering that waits for room counts toward the starvation hold, so transit of its
+own VC cannot keep it waiting. So ``occ[v] <= res_eff[v]`` and the sum of ``res_eff`` stays at most 64 at every
 cycle, and the downstream buffer cannot overflow. For example, from 20, 20, 24 a write of 12, 12,
 40 lowers request and then snoop by one entry per cycle while each has a room of at least BUBBLE,
 and data rises by one in each cycle in which nothing can be lowered and the sum is below 64.
@@ -287,9 +300,9 @@ verifier refutes both. The models settle these points:
 
 The models leave out the snoop VC (it behaves as the request VC), the second lane and the other
 direction, agent ejection credits, the configuration unit, age order (any eligible flit may win)
-and the starvation hold. The hold only withholds transit for a bounded time, so it adds no
-reachable state and cannot add a deadlock, and starvation needs a fairness argument that is left
-to the testbench. The two counterexamples are written up at full size in ``tests/cases/``
+and the starvation hold. The hold only withholds transit, and it ends once no credit of its VC has
+come back for 64 cycles, so it adds no reachable state and cannot add a deadlock. Starvation needs
+a fairness argument that is left to the testbench. The two counterexamples are written up at full size in ``tests/cases/``
 (``model_full_room_deadlock.txt``, ``model_bypass_credit.txt``), and ``design_review.rst`` names the
 bench runs that cover them.
 

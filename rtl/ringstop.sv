@@ -364,6 +364,9 @@ module ringstop #(
   logic room_inject [4][VCS];
   logic agent_room [2][VCS];
   logic config_room;
+  logic [VCS-1:0] credit_returned [4];
+  logic lower_pending [4][VCS];
+  logic lower_short [4][VCS];
   logic out_grant_valid [OUTPUTS];
   logic [1:0] out_grant_vc [OUTPUTS];
   logic out_grant_config;
@@ -390,7 +393,10 @@ module ringstop #(
     .room_transit     (room_transit),
     .room_inject      (room_inject),
     .agent_room       (agent_room),
-    .config_room      (config_room)
+    .config_room      (config_room),
+    .credit_returned  (credit_returned),
+    .lower_pending    (lower_pending),
+    .lower_short      (lower_short)
   );
 
   // allocation
@@ -409,6 +415,9 @@ module ringstop #(
     .room_inject        (room_inject),
     .agent_room         (agent_room),
     .config_room        (config_room),
+    .credit_returned    (credit_returned),
+    .lower_pending      (lower_pending),
+    .lower_short        (lower_short),
     .lane_grant         (lane_grant),
     .inject_grant       (inject_grant),
     .response_grant     (response_grant),

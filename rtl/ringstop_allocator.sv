@@ -21,6 +21,11 @@ module ringstop_allocator
   input  logic       agent_room [2][VCS],
   input  logic       config_room,
 
+  // credit state for the starvation holds
+  input  logic [VCS-1:0] credit_returned [4],
+  input  logic       lower_pending [4][VCS],
+  input  logic       lower_short [4][VCS],
+
   // grants to the sources, one bit per VC
   output logic [VCS-1:0] lane_grant [4],
   output logic [VCS-1:0] inject_grant [2],
@@ -42,9 +47,9 @@ module ringstop_allocator
   localparam int RESPONSE_SLOT = 3;
   localparam int CORE_OUTPUT = 4;
   localparam logic [2:0] SOURCE_RESPONSE = 3'd6;
-  localparam int COUNT_W = $clog2(STARVE_WAIT > STARVE_HOLD ? STARVE_WAIT : STARVE_HOLD);
+  localparam int COUNT_W = $clog2(STARVE_WAIT > STARVE_QUIET ? STARVE_WAIT : STARVE_QUIET);
   localparam logic [COUNT_W-1:0] WAIT_LAST = COUNT_W'(STARVE_WAIT - 1);
-  localparam logic [COUNT_W-1:0] HOLD_LAST = COUNT_W'(STARVE_HOLD - 1);
+  localparam logic [COUNT_W-1:0] QUIET_LAST = COUNT_W'(STARVE_QUIET - 1);
 
   candidate_t candidate [INPUTS][SLOTS];
   logic [OUTPUTS-1:0] slot_output [INPUTS][SLOTS];
@@ -69,6 +74,8 @@ module ringstop_allocator
   logic inject_waiting [LANES][VCS];
   logic inject_starving [LANES][VCS];
   logic inject_head_granted [LANES][VCS];
+  logic starve_waiting [LANES][VCS];
+  logic starving [LANES][VCS];
 
   function automatic logic [1:0] slot_vc(int slot);
     return slot == RESPONSE_SLOT ? VC_DATA : 2'(slot);
@@ -297,14 +304,20 @@ module ringstop_allocator
           end
         end
         inject_starving[o][v] = inject_waiting[o][v] && !room_inject[o][v];
+        starve_waiting[o][v] = inject_waiting[o][v] || lower_pending[o][v];
+        starving[o][v] = inject_starving[o][v] || lower_short[o][v];
       end
     end
   end
 
   // starvation hold
-  // After STARVE_WAIT cycles of an injection head short of room, transit heads of its output and VC
-  // stand back for up to STARVE_HOLD cycles so that the room can grow to the bubble. Tails still
-  // pass because each of them closes a packet that already holds the output.
+  // After STARVE_WAIT cycles in which an injection head, or a lowering of the effective
+  // reservation, is short of room, transit heads of that output and VC stand back until the head
+  // is granted or nothing waits any more. Tails still pass because each of them closes a packet
+  // that already holds the output. While held, the count runs only through cycles without a
+  // returned credit, and STARVE_QUIET of them in a row end the hold: a downstream that returns
+  // nothing for that long is stalled rather than slow, and a ring whose stops all hold at once
+  // must not lock up.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int o = 0; o < LANES; o++) begin
@@ -317,15 +330,17 @@ module ringstop_allocator
       for (int o = 0; o < LANES; o++) begin
         for (int v = 0; v < VCS; v++) begin
           if (hold[o][v]) begin
-            if (inject_head_granted[o][v] || starve_count[o][v] == HOLD_LAST) begin
+            if (inject_head_granted[o][v] || !starve_waiting[o][v] || (!credit_returned[o][v] && starve_count[o][v] == QUIET_LAST)) begin
               hold[o][v] <= 1'b0;
+              starve_count[o][v] <= '0;
+            end else if (credit_returned[o][v]) begin
               starve_count[o][v] <= '0;
             end else begin
               starve_count[o][v] <= starve_count[o][v] + 1'b1;
             end
-          end else if (inject_head_granted[o][v] || !inject_waiting[o][v]) begin
+          end else if (inject_head_granted[o][v] || !starve_waiting[o][v]) begin
             starve_count[o][v] <= '0;
-          end else if (inject_starving[o][v]) begin
+          end else if (starving[o][v]) begin
             if (starve_count[o][v] == WAIT_LAST) begin
               hold[o][v] <= 1'b1;
               starve_count[o][v] <= '0;

@@ -30,7 +30,12 @@ module ringstop_credit_tracker
   output logic       room_transit [4][VCS],
   output logic       room_inject [4][VCS],
   output logic       agent_room [2][VCS],
-  output logic       config_room
+  output logic       config_room,
+
+  // state for the starvation holds
+  output logic [VCS-1:0] credit_returned [4],
+  output logic       lower_pending [4][VCS],
+  output logic       lower_short [4][VCS]
 );
 
   localparam int LANES = 4;
@@ -48,6 +53,7 @@ module ringstop_credit_tracker
   logic [5:0] reserve_effective [LANES][VCS];
 
   logic lower [LANES][VCS];
+  logic lower_blocked [LANES][VCS];
   logic raise [LANES][VCS];
   logic step_down [LANES][VCS];
   logic step_up [LANES][VCS];
@@ -136,6 +142,7 @@ module ringstop_credit_tracker
       for (int v = 0; v < VCS; v++) begin
         room_now = $signed(ROOM_W'(reserve_effective[o][v])) - $signed(ROOM_W'(occupancy[o][v]));
         lower[o][v] = reserve_effective[o][v] > reserve[v] && room_now >= $signed(ROOM_W'(bubble));
+        lower_blocked[o][v] = reserve_effective[o][v] > reserve[v] && room_now < $signed(ROOM_W'(bubble));
         raise[o][v] = reserve_effective[o][v] < reserve[v] && total < ROOM_W'(BUFFER_DEPTH);
       end
 
@@ -186,6 +193,8 @@ module ringstop_credit_tracker
           room_tail[o][v] <= 1'b1;
           room_transit[o][v] <= 1'b1;
           room_inject[o][v] <= 1'b1;
+          lower_pending[o][v] <= 1'b0;
+          lower_short[o][v] <= 1'b0;
         end
       end
     end else begin
@@ -201,6 +210,8 @@ module ringstop_credit_tracker
           room_tail[o][v] <= select_flag(lane_granted[o][v], tail_granted[o][v], tail_idle[o][v]);
           room_transit[o][v] <= select_flag(lane_granted[o][v], transit_granted[o][v], transit_idle[o][v]);
           room_inject[o][v] <= select_flag(lane_granted[o][v], inject_granted[o][v], inject_idle[o][v]);
+          lower_pending[o][v] <= reserve_effective[o][v] > reserve[v];
+          lower_short[o][v] <= lower_blocked[o][v];
         end
       end
     end
@@ -219,6 +230,8 @@ module ringstop_credit_tracker
       end
     end
   end
+
+  assign credit_returned = lane_credit;
 
   // agent credits
   always_ff @(posedge clk) begin

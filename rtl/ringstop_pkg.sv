@@ -48,7 +48,7 @@ package ringstop_pkg;
   localparam int INJECT_POOL = 3;
   localparam int AGENT_CREDITS = 4;
   localparam int STARVE_WAIT = 16;
-  localparam int STARVE_HOLD = 16;
+  localparam int STARVE_QUIET = 64;
   localparam logic [5:0] RESERVE_REQUEST_RESET = 6'd20;
   localparam logic [5:0] RESERVE_SNOOP_RESET = 6'd20;
   localparam logic [5:0] RESERVE_DATA_RESET = 6'd24;
