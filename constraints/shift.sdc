@@ -6,8 +6,9 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Mode
-# Shift holds scan_en high, which chains the flops and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that this mode times it against its port budget into every scan select
+# and clock gate test enable, as it switches between shift and capture at the test clock. Both the
+# scan and the functional input of every flop are timed at this period.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

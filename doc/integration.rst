@@ -198,10 +198,12 @@ Scan
 
 The stop has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the north edge,
 balanced within one flop. Shift runs at 200 MHz with ``scan_en`` high, which also opens every
-clock gate, and capture uses the functional clock with ``scan_en`` low. Each flop drives the next
+clock gate, and capture uses the functional clock with ``scan_en`` low. The shift mode times
+``scan_en`` against its 350 ps budget at the 200 MHz test clock into every SE pin and clock gate
+test enable, setup at SS and hold at FF. Each flop drives the next
 one's scan input from its inverted output (the kit's scan flop has only QN), so a chain of odd
-length delivers its bits inverted. The timing views give the ``scan_in`` and ``scan_out`` arcs for
-shift as well (see `Hand-off views`_). The lengths of run p6 are:
+length delivers its bits inverted. The shift-mode timing views give the ``scan_en``, ``scan_in`` and
+``scan_out`` arcs (see `Hand-off views`_). The lengths of run p6 are:
 
 .. list-table::
    :header-rows: 1
@@ -279,26 +281,27 @@ every arc.
    * - ``ringstop_pins.txt``
      - the pin map, generated from the LEF
    * - ``ringstop_func_ss.lib``, ``ringstop_func_ff.lib``
-     - timing views at SS and FF
+     - timing views of func mode at SS and FF
+   * - ``ringstop_shift_ss.lib``, ``ringstop_shift_ff.lib``
+     - timing views of shift mode at SS and FF, with the ``scan_en`` arc
    * - ``ringstop.v``
      - the final netlist after scan stitching and repair, without fill and tap cells
    * - ``ringstop_ss.spef``, ``ringstop_ff.spef``
      - parasitics of the final database at each corner, copied from the final stage
    * - ``ringstop_func.sdc``, ``ringstop_shift.sdc``
      - each mode's constraints as read against the final layout at SS
-   * - ``summary_func_ss.rpt``, ``summary_func_ff.rpt``
+   * - ``summary_func_ss.rpt``, ``summary_func_ff.rpt``, ``summary_shift_ss.rpt``,
+       ``summary_shift_ff.rpt``
      - worst and total setup and hold slack, mean clock arrival, and whether any port arc passes
        through a macro
 
 A timing view has a setup and a hold arc from ``clk`` to every input that reaches a register, a
 clock-to-output arc to every output as a table over the output load, and the capacitance of every
 pin. The 17 header bits that the stop ignores on each injection port (9:6, 11:10, 15 and 25:16 of
-``core_inj_flit`` and ``llc_inj_flit``) have no arc, and neither has ``scan_en``, which each mode
-holds constant. The views are written in func mode only. The shift SDC holds ``scan_en`` at 1, and
-OpenSTA passes no clock through a clock gate whose test enable is held at 1, so a shift view lost
-the arcs of every gated register in the trial (14 of the 16 ``scan_out`` pins among them). The func
-views' ``scan_in`` and ``scan_out`` arcs serve shift timing as well, since an arc does not depend on
-the period.
+``core_inj_flit`` and ``llc_inj_flit``) have no arc. The func SDC holds ``scan_en`` at 0, so the
+func views have no ``scan_en`` arc. The shift SDC leaves it free, so the shift views have a setup and
+a hold arc on ``scan_en`` as on any other input, taken into the SE pin of every scan flop and the
+test enable of every clock gate, besides the ``scan_in`` and ``scan_out`` arcs.
 
 A view carries no derate, because ``write_timing_model`` sets the SDC's derates, port delays and
 loads aside while it writes (a trial with and without the derates gave the same file). The chip

@@ -121,8 +121,8 @@ with the flits, and ``<link>_credit[2:0]``, which travels the other way.
      - 350
 
 A budget is the external delay on both sides of a port, counted from the mean clock arrival of the
-stop's registers, with a minimum of 0 ps. In func mode ``clk`` has a period of 1.0 ns, and in shift
-mode (``scan_en`` high) 5.0 ns. Setup uncertainty is 25 ps and hold uncertainty 8 ps. A ring signal
+stop's registers, with a minimum of 0 ps. In func mode ``clk`` has a period of 1.0 ns with ``scan_en``
+held at 0, and in shift mode 5.0 ns with ``scan_en`` timed against its budget like any other input. Setup uncertainty is 25 ps and hold uncertainty 8 ps. A ring signal
 sits at the same height on the west and east edges, so ``ring_e_cw0_flit[i]`` of one stop meets
 ``ring_w_cw0_flit[i]`` of its east neighbour.
 

@@ -342,7 +342,8 @@ After synthesis the flops are swapped to SDFH and stitched by location into 16 c
 within one flop. At INJ_DEPTH 1 the 16,969 flops of the freeze synthesis make chains of 1,060 and
 1,061. ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are declared in the RTL (outputs tied
 low) and connected by the flow. Capture uses the functional clock with ``scan_en`` low, so the func
-mode covers it, and shift runs at 200 MHz in the shift mode.
+mode covers it. Shift runs at 200 MHz in the shift mode, which leaves ``scan_en`` free and so
+times it against its 350 ps budget into every SE pin and clock gate test enable.
 
 A shift path is a flop's QN wired to the next flop's SI, with no logic between, so it holds only
 where both flops see nearly the same clock. Once the tree is built, each chain keeps its flops but

@@ -205,6 +205,7 @@ views: final
 	  VIEW_MODE=func VIEW_CORNER=ss $(VIEWS_RUN) && \
 	  VIEW_MODE=func VIEW_CORNER=ff $(VIEWS_RUN) && \
 	  VIEW_MODE=shift VIEW_CORNER=ss $(VIEWS_RUN) && \
+	  VIEW_MODE=shift VIEW_CORNER=ff $(VIEWS_RUN) && \
 	  cp $(BUILD)/final/$(DESIGN).gds $(VIEWS_SPEF) $(VIEWS_DIR)/ && \
 	  tclsh scripts/check_abutment.tcl $(VIEWS_DIR)/$(DESIGN).lef && \
 	  tclsh scripts/pin_map.tcl $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_MAP) ))

@@ -80,14 +80,8 @@ if {$parasitics ne "placement"} {
 }
 
 # Timing view
-# Shift mode gets none. Its SDC holds scan_en at 1, and OpenSTA passes no clock through a clock gate
-# whose test enable is held at 1, so the view would lose the arcs of every gated register
-# (most scan_out pins among them). The func view's scan_in and scan_out arcs serve shift
-# timing as well, because an arc does not depend on the period.
-if {$mode eq "func"} {
-  write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
-    $views_dir/${design}_${mode}_$corner.lib
-}
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
+  $views_dir/${design}_${mode}_$corner.lib
 
 # Constraints of the mode with its drivers, as read against this layout
 foreach arguments $held_drivers {
@@ -99,17 +93,15 @@ if {$corner eq "ss"} {
 
 # Timing summary of the view
 # Port arcs that start or end at a macro rest on its typical-only view and are estimates.
-if {$mode eq "func"} {
-  set macros [get_cells -hierarchical -filter "ref_name == $::env(MACRO)"]
-  set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
-  set through_macro [expr {[llength [find_timing_paths -from [all_inputs] -to $macro_inputs]] +
-    [llength [find_timing_paths -from $macros -to [all_outputs]]] > 0 ? "yes" : "no"}]
-  set summary [open $views_dir/summary_${mode}_$corner.rpt w]
-  puts $summary [format "%s %s wns_ps %.1f tns_ps %.1f whs_ps %.1f ths_ps %.1f clock_mean_ps %.1f port_arcs_through_macro %s" \
-    $mode $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
-    [total_negative_slack -min] [mean_clock_arrival clk] $through_macro]
-  close $summary
-}
+set macros [get_cells -hierarchical -filter "ref_name == $::env(MACRO)"]
+set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
+set through_macro [expr {[llength [find_timing_paths -from [all_inputs] -to $macro_inputs]] +
+  [llength [find_timing_paths -from $macros -to [all_outputs]]] > 0 ? "yes" : "no"}]
+set summary [open $views_dir/summary_${mode}_$corner.rpt w]
+puts $summary [format "%s %s wns_ps %.1f tns_ps %.1f whs_ps %.1f ths_ps %.1f clock_mean_ps %.1f port_arcs_through_macro %s" \
+  $mode $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
+  [total_negative_slack -min] [mean_clock_arrival clk] $through_macro]
+close $summary
 
 # Layout abstract and netlist, once
 if {$mode eq "func" && $corner eq "ss"} {
