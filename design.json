@@ -40,15 +40,15 @@
       "+test=workload +seed=1",
       "+test=latency +seed=2",
       "+test=reset +seed=3",
-      "+test=config +seed=4",
-      "+test=config +seed=10 +stop=11",
+      "+test=config +seed=4 +then_seed=10 +then_stop=11",
       "+test=starvation +seed=5 +then_seed=11 +then_stop=0",
       "+test=order +seed=6",
       "+test=random +seed=7 +stop=0 +then_seed=8 +then_stop=11",
       "+test=age +seed=45 +stop=9",
       "+test=hold +seed=13 +stop=8",
-      "+test=full_room +seed=14 +stop=11",
-      "+test=bypass_credit +seed=15"
+      "+test=full_room +seed=14 +stop=11 +then_test=bypass_credit +then_seed=15 +then_stop=3",
+      "+test=slow_credit +seed=16",
+      "+test=reserve_step +seed=17"
     ]
   },
   "spec": "doc/spec.rst",

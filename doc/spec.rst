@@ -832,6 +832,19 @@ the cycle after arrival lets us spend it at t + 6, so a single class ejects at m
 the sustained workload a port receives about 0.6 flits per cycle (48 lane outputs at 0.9, over an
 average of about three hops, shared by 24 ports), so 4 credits are enough there.
 
+The sustained workload is the load on which the lane throughput target is measured
+(``+test=workload``). Every lane input is offered a flit whenever its credits allow, and each agent
+offers one flit per cycle whenever its credits allow. Each source draws the class of its next flit
+as 30% request, 20% snoop and 50% data flits, data in two-flit packets, and offers that flit until
+it can be sent. An agent sends to a stop drawn uniformly from the 12 of the ring and to its core or
+LLC with equal odds, a flit for its own stop going to the other local agent, by the documented
+routing. Uniform destinations on shortest routes travel about 3.3 hops, so 30% of the flits
+arriving on a lane eject at this stop, evenly to the core and the LLC, and the rest go on in their
+direction. Neighbours return each credit three cycles after the flit arrives, which makes the
+8-cycle loop above, and agents return each ejection credit in the cycle after arrival. The figure
+is the least of the four lane outputs' flits per cycle over 64,000 cycles after 500 cycles of
+warm-up.
+
 IR drop
 -------
 

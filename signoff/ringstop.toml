@@ -64,8 +64,8 @@ to_ns = "window_end_ns"
 # the bench run that replays its counterexample at the pins
 [[fault]]
 patch = "tests/cases/rtl_old_full_room.patch"
-fails = "bench:run/test=full_room,seed=14,stop=11"
+fails = "bench:run/test=full_room,seed=14,stop=11,then_test=bypass_credit,then_seed=15,then_stop=3"
 
 [[fault]]
 patch = "tests/cases/rtl_old_release_at_grant.patch"
-fails = "bench:run/test=bypass_credit,seed=15"
+fails = "bench:run/test=full_room,seed=14,stop=11,then_test=bypass_credit,then_seed=15,then_stop=3"

@@ -10,7 +10,6 @@ package ringstop_ref_pkg;
   localparam int INJECT_POOL = 3;
   localparam int AGENT_CREDITS = 4;
   localparam int STARVE_WAIT = 16;
-  localparam int STARVE_HOLD = 16;
   localparam int RESERVE_RESET [VCS] = '{20, 20, 24};
   localparam int BUBBLE_RESET = 4;
   localparam logic [3:0] LANE_ENABLE_RESET = 4'b1111;

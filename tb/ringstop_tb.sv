@@ -155,6 +155,8 @@ module ringstop_tb;
   int lane_eject_percent = 10;
   int lane_stamp_spread = 16;
   int lane_tail_wait_percent = 0;
+  bit weighted_classes = 0;
+  int lane_next_class [LANES];
   int lane_head_room [LANES];
   bit lane_data_open [LANES];
   bit lane_tail_due [LANES];
@@ -179,6 +181,8 @@ module ringstop_tb;
   bit inj_auto [2];
   int inj_offer [2];
   int inj_local_percent = 0;
+  bit uniform_destinations = 0;
+  int inj_next_class [2];
   logic [2:0] inj_classes [2];
   bit inj_data_open [2];
   bit inj_tail_due [2];
@@ -674,6 +678,17 @@ module ringstop_tb;
     end
   endfunction
 
+  // Request, snoop and data packets drawn 6:4:5 give 30%, 20% and 50% of the flits.
+  function automatic int draw_class();
+    int draw;
+    draw = random_below(15);
+    if (draw < 6)
+      return VC_REQUEST;
+    if (draw < 10)
+      return VC_SNOOP;
+    return VC_DATA;
+  endfunction
+
   // upstream sender: heads need reserved room 2, tails 1, the upstream stop's reservations
   function automatic bit lane_pick(int lane, int v, output flit_t flit);
     int room;
@@ -733,6 +748,17 @@ module ringstop_tb;
     for (int i = 0; i < lane_count; i++) begin
       drive_lane_valid[i] = 1'b0;
       drive_lane_flit[i] = {random_payload(0), random_word()};
+      if (weighted_classes) begin
+        if (lane_tail_due[i])
+          lane_next_class[i] = VC_DATA;
+        else if (lane_next_class[i] < 0)
+          lane_next_class[i] = draw_class();
+        if (lane_pick(i, lane_next_class[i], flit)) begin
+          lane_send(i, flit);
+          lane_next_class[i] = -1;
+        end
+        continue;
+      end
       start = random_below(VCS);
       for (int k = 0; k < vc_count; k++)
         if (lane_pick(i, (start + k) % VCS, flit)) begin
@@ -774,7 +800,12 @@ module ringstop_tb;
       return 0;
     if (random_below(100) >= inj_offer[agent])
       return 0;
-    if (random_below(100) < inj_local_percent) begin
+    if (uniform_destinations) begin
+      dest_stop = random_below(STOPS);
+      dest_agent = random_below(2);
+      if (dest_stop == stop)
+        dest_agent = 1 - agent;
+    end else if (random_below(100) < inj_local_percent) begin
       dest_stop = stop;
       dest_agent = 1 - agent;
     end else begin
@@ -818,6 +849,17 @@ module ringstop_tb;
     for (int a = 0; a < agent_count; a++) begin
       drive_inj_valid[a] = 1'b0;
       drive_inj_flit[a] = {random_payload(0), random_word()};
+      if (weighted_classes) begin
+        if (inj_tail_due[a])
+          inj_next_class[a] = VC_DATA;
+        else if (inj_next_class[a] < 0)
+          inj_next_class[a] = draw_class();
+        if (agent_pick(a, inj_next_class[a], flit)) begin
+          agent_send(a, flit);
+          inj_next_class[a] = -1;
+        end
+        continue;
+      end
       start = random_below(VCS);
       for (int k = 0; k < vc_count; k++)
         if (agent_pick(a, (start + k) % VCS, flit)) begin
@@ -1152,17 +1194,26 @@ module ringstop_tb;
     $finish;
   endtask
 
-  // sustained workload
+  // Sustained workload. Over windows of 2,000 to 32,000 cycles the least lane
+  // still moved by more than 0.01 between seeds, so the window is 64,000 cycles.
   task automatic run_workload();
     int window;
     int least;
     real start_ns;
-    $display("RUN workload: every lane input offered a flit whenever its credits allow (10%% eject here), both agents one flit per cycle to uniform remote destinations, mixed classes");
+    $display("RUN workload: every lane input offered a flit whenever its credits allow, 30%% of them ejecting here (half to the core, half to the LLC), both agents one flit per cycle whenever their credits allow to a stop and agent drawn uniformly, 30%% request, 20%% snoop and 50%% data flits in two-flit packets, credits back 3 cycles after arrival from the neighbours and 1 cycle from the agents");
+    window = 64000;
+    watchdog = ticks + 500 + window + 4000;
+    lane_eject_percent = 30;
+    weighted_classes = 1;
+    uniform_destinations = 1;
+    rx_delay = 3;
+    rx_delay_span = 1;
+    ej_delay = 1;
+    ej_delay_span = 1;
     traffic_on(100);
     cycles(500);
     for (int o = 0; o < lane_count; o++)
       rx_count[o] = 0;
-    window = 2000;
     start_ns = $realtime;
     counting = 1;
     cycles(window);
@@ -1761,7 +1812,7 @@ module ringstop_tb;
     flit_t flit;
     int latency;
     int bound;
-    bound = STARVE_WAIT + STARVE_HOLD + 8;
+    bound = STARVE_WAIT + 24;
     while (rx_fifo[lane].size() != 0)
       @(negedge clk);
     lane_auto[lane] = 1;
@@ -1986,6 +2037,157 @@ module ringstop_tb;
       stream_trial(lane, 1 - lane % 2, VC_SNOOP);
       stream_trial(lane, lane % 2, VC_DATA);
     end
+  endtask
+
+  // Starvation hold against a slow downstream. From the start of the trial
+  // `lane` carries transit flits of `vc` for its own output, whose downstream
+  // returns one credit every `period` cycles, or with `period` 0 frees each
+  // entry `delay` cycles after it arrives. At cycle 300 of the trial `agent`
+  // injects one flit of `vc` for that output.
+  task automatic slow_credit_trial(int lane, int agent, int vc, int period, int delay);
+    localparam int BOUND = 200;
+    localparam int LIMIT = 1000;
+    int start;
+    int occupied;
+    int latency;
+    int unsigned tag;
+    string what;
+    settle(300, "before a slow credit trial");
+    while (rx_fifo[lane].size() != 0)
+      @(negedge clk);
+    if (period > 0) begin
+      rx_hold[lane][vc] = 1;
+      what = $sformatf("one credit every %0d cycles", period);
+    end else begin
+      rx_delay = delay;
+      rx_delay_span = 1;
+      what = $sformatf("entries freed %0d cycles after arrival", delay);
+    end
+    what = $sformatf("%s VC %0d from %s against transit on %s with %s at BUBBLE %0d", port_name(lane), vc,
+                     port_name(PORT_CORE + agent), port_name(lane), what, settings.bubble);
+
+    // transit stream, and the injected flit at cycle 300
+    lane_auto[lane] = 1;
+    lane_offer[lane] = 100;
+    lane_classes[lane] = 3'(1 << vc);
+    start = cycle;
+    tag = new_tag();
+    push_agent(agent, agent_flit(vc, destination_for(agent, lane), AGENT_LLC, tag), start + 300);
+    occupied = -1;
+    while (!delivered_at.exists(tag) && cycle < start + 300 + LIMIT) begin
+      if (period > 0 && (cycle - start) % period == 0)
+        rx_force[lane] = 3'(1 << vc);
+      if (cycle == start + 300)
+        occupied = rx_occ[lane][vc];
+      @(negedge clk);
+    end
+
+    // The stream must have kept the room short of BUBBLE, or the trial shows nothing.
+    if (occupied < 0 || settings.reserve[vc] - occupied >= settings.bubble)
+      fail($sformatf("%s: %0d of %0d entries taken downstream when the flit was sent, room not short of BUBBLE",
+                     what, occupied, settings.reserve[vc]));
+    if (!sent_at.exists(tag) || sent_at[tag] != start + 300)
+      fail($sformatf("%s: injected flit not sent at cycle 300 of the trial", what));
+    else if (!delivered_at.exists(tag))
+      fail($sformatf("%s: injected flit has not left after %0d cycles, bound %0d", what, cycle - sent_at[tag], BOUND));
+    else begin
+      latency = delivered_at[tag] - sent_at[tag];
+      if (latency > BOUND)
+        fail($sformatf("%s: injected flit waited %0d cycles, bound %0d", what, latency, BOUND));
+      else
+        $display("CHECK slow_credit: %s, injected flit left after %0d cycles (bound %0d)", what, latency, BOUND);
+    end
+    lane_auto[lane] = 0;
+    rx_hold[lane][vc] = 0;
+    rx_delay = 2;
+    rx_delay_span = 3;
+    settle(300, "after a slow credit trial");
+  endtask
+
+  // starvation holds against slow downstreams
+  task automatic run_slow_credit();
+    $display("RUN slow_credit: a transit stream of one class against one injected flit of that class, with one credit every 8 cycles at BUBBLE 4 and with entries freed 20 or 30 cycles after arrival at BUBBLE 20");
+    lane_eject_percent = 0;
+    for (int lane = 0; lane < lane_count; lane++)
+      slow_credit_trial(lane, lane % 2, VC_REQUEST, 8, 0);
+    config_access(AGENT_CORE, OPCODE_WRITE, REG_BUBBLE, 20, 0, STATUS_DONE, "BUBBLE write 20");
+    slow_credit_trial(1, AGENT_CORE, VC_REQUEST, 0, 20);
+    slow_credit_trial(2, AGENT_LLC, VC_REQUEST, 0, 30);
+    slow_credit_trial(3, AGENT_LLC, VC_SNOOP, 0, 20);
+    slow_credit_trial(0, AGENT_CORE, VC_SNOOP, 0, 30);
+  endtask
+
+  // A lowering that its own VC's traffic keeps waiting. With VC_RESERVE
+  // 4, 4, 56 transit data packets keep the data VC of one lane output nearly
+  // full downstream. VC_RESERVE 20, 20, 24 and BUBBLE 20 then leave 32 data
+  // entries to be given back before the request and snoop reservations of that
+  // output can rise to the room that a core snoop and request for it need.
+  task automatic run_reserve_step();
+    localparam int BOUND = 1000;
+    int lane;
+    int start;
+    int latency;
+    int low;
+    int high;
+    int unsigned tags [2];
+    int classes [2];
+    lane = random_below(LANES);
+    classes = '{VC_SNOOP, VC_REQUEST};
+    $display("RUN reserve_step: transit data packets fill the data VC of %s under VC_RESERVE 4,4,56, then VC_RESERVE 20,20,24 and BUBBLE 20, and a core snoop and request for %s",
+             port_name(lane), port_name(lane));
+    lane_eject_percent = 0;
+    config_access(AGENT_CORE, OPCODE_WRITE, REG_VC_RESERVE, reserve_word('{4, 4, 56}), 0, STATUS_DONE, "VC_RESERVE write 4,4,56");
+
+    // data stream, entries freed 60 cycles after arrival
+    rx_delay = 60;
+    rx_delay_span = 1;
+    lane_auto[lane] = 1;
+    lane_offer[lane] = 100;
+    lane_classes[lane] = 3'(1 << VC_DATA);
+    low = BUFFER_ENTRIES;
+    high = 0;
+    for (int k = 0; k < 400; k++) begin
+      @(negedge clk);
+      if (k >= 200 && rx_occ[lane][VC_DATA] < low)
+        low = rx_occ[lane][VC_DATA];
+      if (k >= 200 && rx_occ[lane][VC_DATA] > high)
+        high = rx_occ[lane][VC_DATA];
+    end
+    $display("CHECK reserve_step: %s data VC held %0d to %0d entries downstream over the last 200 of 400 cycles of transit packets",
+             port_name(lane), low, high);
+    if (high < 54 || 56 - low >= 20)
+      fail($sformatf("%s: transit packets kept %0d to %0d of 56 data entries downstream, not a room below 20", port_name(lane),
+                     low, high));
+
+    // new reservations and BUBBLE while the stream goes on
+    config_access(AGENT_CORE, OPCODE_WRITE, REG_VC_RESERVE, reserve_word('{20, 20, 24}), 0, STATUS_DONE,
+                  "VC_RESERVE write 20,20,24 under a data stream");
+    config_access(AGENT_CORE, OPCODE_WRITE, REG_BUBBLE, 20, 0, STATUS_DONE, "BUBBLE write 20 under a data stream");
+    for (int k = 0; k < 2; k++) begin
+      tags[k] = new_tag();
+      push_agent(AGENT_CORE, agent_flit(classes[k], destination_for(AGENT_CORE, lane), AGENT_LLC, tags[k]), cycle);
+    end
+    start = cycle;
+    while (!(delivered_at.exists(tags[0]) && delivered_at.exists(tags[1])) && cycle < start + BOUND + 10)
+      @(negedge clk);
+    for (int k = 0; k < 2; k++) begin
+      if (!sent_at.exists(tags[k]))
+        fail($sformatf("%s: core VC %0d flit never sent", port_name(lane), classes[k]));
+      else if (!delivered_at.exists(tags[k]))
+        fail($sformatf("%s: core VC %0d flit has not left after %0d cycles, bound %0d, with %0d data entries taken downstream",
+                       port_name(lane), classes[k], cycle - sent_at[tags[k]], BOUND, rx_occ[lane][VC_DATA]));
+      else begin
+        latency = delivered_at[tags[k]] - sent_at[tags[k]];
+        if (latency > BOUND)
+          fail($sformatf("%s: core VC %0d flit waited %0d cycles, bound %0d", port_name(lane), classes[k], latency, BOUND));
+        else
+          $display("CHECK reserve_step: %s core VC %0d flit left after %0d cycles (bound %0d)", port_name(lane), classes[k],
+                   latency, BOUND);
+      end
+    end
+    lane_auto[lane] = 0;
+    rx_delay = 2;
+    rx_delay_span = 3;
   endtask
 
   // packets whole, locks released, back-to-back injection, local traffic
@@ -2733,6 +2935,8 @@ module ringstop_tb;
     lane_eject_percent = 10;
     lane_stamp_spread = 16;
     lane_tail_wait_percent = 0;
+    weighted_classes = 0;
+    uniform_destinations = 0;
     rx_delay = 2;
     rx_delay_span = 3;
     inj_local_percent = 0;
@@ -2746,6 +2950,7 @@ module ringstop_tb;
       lane_classes[i] = 3'b111;
       lane_offer[i] = 100;
       lane_head_room[i] = 2;
+      lane_next_class[i] = -1;
       rx_skip_percent[i] = 0;
       rx_count[i] = 0;
       for (int v = 0; v < vc_count; v++) begin
@@ -2758,6 +2963,7 @@ module ringstop_tb;
       inj_classes[a] = 3'b111;
       inj_offer[a] = 100;
       inj_short[a] = 0;
+      inj_next_class[a] = -1;
       ej_force[a] = 3'b000;
       inj_route[a] = 0;
       inj_stamp[a] = 10'b0;
@@ -2779,6 +2985,8 @@ module ringstop_tb;
       "hold": run_hold();
       "full_room": run_full_room();
       "bypass_credit": run_bypass_credit();
+      "slow_credit": run_slow_credit();
+      "reserve_step": run_reserve_step();
       default: begin
         $display("ERROR unknown test %s", test);
         $display("BENCH FAIL");
@@ -2787,14 +2995,16 @@ module ringstop_tb;
     endcase
   endtask
 
-  // The test again with another seed and stop number in the same run: the
-  // stop is reset with the new straps, and the environment starts afresh.
-  task automatic second_pass(int unsigned next_seed, int next_stop);
+  // A second test, or the test again, with another seed and stop number in
+  // the same run: the stop is reset with the new straps, and the environment
+  // starts afresh.
+  task automatic second_pass(string next_test, int unsigned next_seed, int next_stop);
     traffic_off();
     release_holds();
     settle(3000, "before the second pass");
     cycles(20);
     check_counts("before the second pass");
+    test = next_test;
     seed = next_seed;
     defaults();
     random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101 + 1);
@@ -2810,6 +3020,7 @@ module ringstop_tb;
   initial begin
     int unsigned next_seed;
     int next_stop;
+    string next_test;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("stop=%d", stop))
@@ -2841,7 +3052,9 @@ module ringstop_tb;
     if ($value$plusargs("then_seed=%d", next_seed)) begin
       if (!$value$plusargs("then_stop=%d", next_stop))
         next_stop = int'(next_seed % STOPS);
-      second_pass(next_seed, next_stop);
+      if (!$value$plusargs("then_test=%s", next_test))
+        next_test = test;
+      second_pass(next_test, next_seed, next_stop);
     end
     finish_run();
   end
