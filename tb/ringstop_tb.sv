@@ -1986,8 +1986,118 @@ module ringstop_tb;
     settle(300, "after a tail wait trial");
   endtask
 
+  // A hold ends at the grant of an injected head even when a second one waits
+  // behind it. A transit stream of `vc` fills the downstream of `lane` with its
+  // credits withheld, and two injected packets of `vc` for `lane` from `agent`
+  // wait there. Once the hold has begun, credits raise the room to exactly
+  // BUBBLE, and none follow until 16 cycles after the first packet left. The
+  // second head is then short of room and a transit head is not, so a transit
+  // head must leave between the two packets.
+  // The second data packet comes from the other agent. From the same agent no
+  // head would wait while the first tail passes, and that alone ends a hold.
+  task automatic back_to_back_trial(int lane, int agent, int vc);
+    localparam int LIMIT = 300;
+    int unsigned tags [2];
+    int unsigned first;
+    int unsigned first_last;
+    int unsigned second;
+    int length;
+    int source;
+    int send;
+    int credit_at;
+    int credits;
+    int room_before;
+    int room_after;
+    int waiting_after;
+    int left_at;
+    int transit_heads [$];
+    int between;
+    flit_t flit;
+    header_t header;
+    string what;
+    settle(300, "before two injected packets back to back");
+    while (rx_fifo[lane].size() != 0)
+      @(negedge clk);
+    length = vc == VC_DATA ? 2 : 1;
+    what = $sformatf("%s VC %0d, %s then %s", port_name(lane), vc, port_name(PORT_CORE + agent),
+                     port_name(PORT_CORE + (vc == VC_DATA ? 1 - agent : agent)));
+
+    // transit stream against withheld credits
+    rx_hold[lane][vc] = 1;
+    lane_auto[lane] = 1;
+    lane_offer[lane] = 100;
+    lane_classes[lane] = 3'(1 << vc);
+    cycles(60);
+    room_before = settings.reserve[vc] - rx_occ[lane][vc];
+    if (room_before >= 2 || tx_occ[lane][vc] == 0)
+      fail($sformatf("%s: downstream room %0d and %0d transit flits in the stop before injection, expected below 2 and some",
+                     what, room_before, tx_occ[lane][vc]));
+
+    // two injected packets queued back to back
+    send = cycle;
+    for (int k = 0; k < 2; k++) begin
+      source = vc == VC_DATA && k == 1 ? 1 - agent : agent;
+      tags[k] = new_tag();
+      flit = agent_flit(vc, destination_for(source, lane), AGENT_LLC, tags[k]);
+      push_agent(source, flit, send);
+      if (vc == VC_DATA)
+        push_agent(source, tail_of(flit), send);
+    end
+
+    // room up to BUBBLE inside the hold, then no credit until 16 cycles after the first packet
+    credit_at = send + STARVE_WAIT + 8;
+    credits = settings.bubble - room_before;
+    first = 0;
+    room_after = -1;
+    left_at = -1;
+    while (cycle < send + LIMIT && !(delivered_at.exists(tags[0] + length - 1) && delivered_at.exists(tags[1] + length - 1))) begin
+      if (cycle >= credit_at && credits > 0) begin
+        rx_force[lane] = 3'(1 << vc);
+        credits--;
+      end
+      if (first == 0)
+        for (int k = 0; k < 2; k++)
+          if (delivered_at.exists(tags[k] + length - 1)) begin
+            first = tags[k];
+            second = tags[1 - k];
+            left_at = delivered_at[tags[k] + length - 1];
+            room_after = settings.reserve[vc] - rx_occ[lane][vc];
+            waiting_after = tx_occ[lane][vc];
+          end
+      if (left_at >= 0 && cycle == left_at + 16)
+        rx_hold[lane][vc] = 0;
+      header = header_of(ring_out_flit[lane]);
+      if (ring_out_valid[lane] && int'(header.vc) == vc && !is_tail(header) && int'(header.source_stop) != stop)
+        transit_heads.push_back(cycle);
+      @(negedge clk);
+    end
+    lane_auto[lane] = 0;
+    rx_hold[lane][vc] = 0;
+
+    // set-up, then the order at the output
+    first_last = first + length - 1;
+    if (first == 0 || !delivered_at.exists(second)) begin
+      fail($sformatf("%s: injected packets did not both leave within %0d cycles", what, LIMIT));
+    end else if (delivered_at[first] < credit_at || room_after < 2 || room_after >= settings.bubble || waiting_after == 0) begin
+      fail($sformatf("%s: first packet left in cycle %0d (credits from %0d) with room %0d after it and %0d transit flits in the stop, expected room 2 to %0d and some",
+                     what, delivered_at[first] - send, credit_at - send, room_after, waiting_after, settings.bubble - 1));
+    end else begin
+      between = 0;
+      foreach (transit_heads[k])
+        if (transit_heads[k] > delivered_at[first_last] && transit_heads[k] < delivered_at[second])
+          between++;
+      if (between == 0)
+        fail($sformatf("%s: no transit head left between the injected packets (cycles %0d and %0d), room %0d after the first",
+                       what, delivered_at[first_last] - send, delivered_at[second] - send, room_after));
+      else
+        $display("CHECK hold: %s, transit heads between the injected packets (cycles %0d and %0d): %0d, room %0d after the first",
+                 what, delivered_at[first_last] - send, delivered_at[second] - send, between, room_after);
+    end
+    settle(300, "after two injected packets back to back");
+  endtask
+
   task automatic run_hold();
-    $display("RUN hold: an injected head short of room on each lane output and VC from each agent, transit heads held until it passes; no hold for a waiting tail");
+    $display("RUN hold: an injected head short of room on each lane output and VC from each agent, transit heads held until it passes; no hold for a waiting tail; transit heads pass between two injected packets of one VC once the first is granted");
     lane_eject_percent = 0;
     for (int lane = 0; lane < lane_count; lane++)
       for (int vc = 0; vc < vc_count; vc++)
@@ -1996,6 +2106,9 @@ module ringstop_tb;
     for (int lane = 0; lane < lane_count; lane++)
       for (int injector = INPUT_CORE; injector <= SOURCE_RESPONSE; injector++)
         tail_wait_trial(lane, injector);
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int vc = 0; vc < vc_count; vc++)
+        back_to_back_trial(lane, (lane + vc) % 2, vc);
   endtask
 
   // withheld credits, age ranking, backlog and transit streams against injection
@@ -2042,12 +2155,12 @@ module ringstop_tb;
   // Starvation hold against a slow downstream. From the start of the trial
   // `lane` carries transit flits of `vc` for its own output, whose downstream
   // returns one credit every `period` cycles, or with `period` 0 frees each
-  // entry `delay` cycles after it arrives. At cycle 300 of the trial `agent`
-  // injects one flit of `vc` for that output.
-  task automatic slow_credit_trial(int lane, int agent, int vc, int period, int delay);
-    localparam int BOUND = 200;
-    localparam int LIMIT = 1000;
+  // entry `delay` cycles after it arrives. At cycle 300 + `offset` of the trial
+  // `agent` injects one flit of `vc` for that output.
+  task automatic slow_credit_trial(int lane, int agent, int vc, int period, int delay, int offset);
     int start;
+    int send;
+    int bound;
     int occupied;
     int latency;
     int unsigned tag;
@@ -2055,29 +2168,37 @@ module ringstop_tb;
     settle(300, "before a slow credit trial");
     while (rx_fifo[lane].size() != 0)
       @(negedge clk);
+
+    // The hold starts STARVE_WAIT cycles after the head arrives, with a room of at least 1
+    // since transit needs 2. The head then waits for BUBBLE - 1 credits at one per period, or
+    // at BUBBLE 20 for the last taken entry to be freed, and 12 cycles cover the pipeline.
     if (period > 0) begin
       rx_hold[lane][vc] = 1;
+      bound = STARVE_WAIT + (settings.bubble - 1) * period + 12;
       what = $sformatf("one credit every %0d cycles", period);
     end else begin
       rx_delay = delay;
       rx_delay_span = 1;
+      bound = STARVE_WAIT + delay + 12;
       what = $sformatf("entries freed %0d cycles after arrival", delay);
     end
-    what = $sformatf("%s VC %0d from %s against transit on %s with %s at BUBBLE %0d", port_name(lane), vc,
-                     port_name(PORT_CORE + agent), port_name(lane), what, settings.bubble);
+    what = $sformatf("%s VC %0d from %s against transit on %s with %s at BUBBLE %0d, sent at cycle %0d",
+                     port_name(lane), vc, port_name(PORT_CORE + agent), port_name(lane), what, settings.bubble,
+                     300 + offset);
 
-    // transit stream, and the injected flit at cycle 300
+    // transit stream and the injected flit
     lane_auto[lane] = 1;
     lane_offer[lane] = 100;
     lane_classes[lane] = 3'(1 << vc);
     start = cycle;
+    send = start + 300 + offset;
     tag = new_tag();
-    push_agent(agent, agent_flit(vc, destination_for(agent, lane), AGENT_LLC, tag), start + 300);
+    push_agent(agent, agent_flit(vc, destination_for(agent, lane), AGENT_LLC, tag), send);
     occupied = -1;
-    while (!delivered_at.exists(tag) && cycle < start + 300 + LIMIT) begin
+    while (!delivered_at.exists(tag) && cycle <= send + bound) begin
       if (period > 0 && (cycle - start) % period == 0)
         rx_force[lane] = 3'(1 << vc);
-      if (cycle == start + 300)
+      if (cycle == send)
         occupied = rx_occ[lane][vc];
       @(negedge clk);
     end
@@ -2086,16 +2207,16 @@ module ringstop_tb;
     if (occupied < 0 || settings.reserve[vc] - occupied >= settings.bubble)
       fail($sformatf("%s: %0d of %0d entries taken downstream when the flit was sent, room not short of BUBBLE",
                      what, occupied, settings.reserve[vc]));
-    if (!sent_at.exists(tag) || sent_at[tag] != start + 300)
-      fail($sformatf("%s: injected flit not sent at cycle 300 of the trial", what));
+    if (!sent_at.exists(tag) || sent_at[tag] != send)
+      fail($sformatf("%s: injected flit not sent at its cycle", what));
     else if (!delivered_at.exists(tag))
-      fail($sformatf("%s: injected flit has not left after %0d cycles, bound %0d", what, cycle - sent_at[tag], BOUND));
+      fail($sformatf("%s: injected flit has not left after %0d cycles, bound %0d", what, cycle - send, bound));
     else begin
-      latency = delivered_at[tag] - sent_at[tag];
-      if (latency > BOUND)
-        fail($sformatf("%s: injected flit waited %0d cycles, bound %0d", what, latency, BOUND));
+      latency = delivered_at[tag] - send;
+      if (latency > bound)
+        fail($sformatf("%s: injected flit waited %0d cycles, bound %0d", what, latency, bound));
       else
-        $display("CHECK slow_credit: %s, injected flit left after %0d cycles (bound %0d)", what, latency, BOUND);
+        $display("CHECK slow_credit: %s, injected flit left after %0d cycles (bound %0d)", what, latency, bound);
     end
     lane_auto[lane] = 0;
     rx_hold[lane][vc] = 0;
@@ -2104,17 +2225,30 @@ module ringstop_tb;
     settle(300, "after a slow credit trial");
   endtask
 
-  // starvation holds against slow downstreams
+  // starvation holds against slow downstreams, the send time swept over the credit pattern
   task automatic run_slow_credit();
-    $display("RUN slow_credit: a transit stream of one class against one injected flit of that class, with one credit every 8 cycles at BUBBLE 4 and with entries freed 20 or 30 cycles after arrival at BUBBLE 20");
+    int periods [2] = '{8, 40};
+    int delays [3] = '{20, 30, 36};
+    int trial;
+    $display("RUN slow_credit: a transit stream of one class against one injected flit of that class, sent at each cycle of one credit every 8 or 40 cycles at BUBBLE 4, and at 8 points of the pattern of entries freed 20, 30 or 36 cycles after arrival at BUBBLE 20, for requests and snoops");
     lane_eject_percent = 0;
-    for (int lane = 0; lane < lane_count; lane++)
-      slow_credit_trial(lane, lane % 2, VC_REQUEST, 8, 0);
+    watchdog = ticks + 60000;
+    trial = 0;
+    foreach (periods[p])
+      for (int offset = 0; offset < periods[p]; offset++) begin
+        slow_credit_trial(trial % lane_count, (trial + trial / lane_count) % 2, VC_REQUEST, periods[p], 0, offset);
+        trial++;
+      end
+
+    // The stream refills each freed entry about 5 cycles later, so the credits repeat
+    // every delay + 5 cycles, and the send times are spread over one repeat.
     config_access(AGENT_CORE, OPCODE_WRITE, REG_BUBBLE, 20, 0, STATUS_DONE, "BUBBLE write 20");
-    slow_credit_trial(1, AGENT_CORE, VC_REQUEST, 0, 20);
-    slow_credit_trial(2, AGENT_LLC, VC_REQUEST, 0, 30);
-    slow_credit_trial(3, AGENT_LLC, VC_SNOOP, 0, 20);
-    slow_credit_trial(0, AGENT_CORE, VC_SNOOP, 0, 30);
+    foreach (delays[d])
+      for (int vc = VC_REQUEST; vc <= VC_SNOOP; vc++)
+        for (int k = 0; k < 8; k++) begin
+          slow_credit_trial(trial % lane_count, (trial + trial / lane_count) % 2, vc, 0, delays[d], k * (delays[d] + 5) / 8);
+          trial++;
+        end
   endtask
 
   // A lowering that its own VC's traffic keeps waiting. With VC_RESERVE
