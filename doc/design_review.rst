@@ -6,7 +6,8 @@ The ring stop plan was reviewed before any RTL by readers who had only the requi
 plan, and who worked concrete cases through it: credit and buffer states, grant timing, area
 and nets per band, and clock loads. A second reading of the plan added five cases on flow control
 and configuration (DR-15 to DR-19), DR-20 came up while the flow control models were written,
-and DR-21 at the first global route.
+and DR-21 at the first global route. DR-22 and DR-23 were found by bench cases after release
+1.0.3 and changed the starvation hold.
 Every finding below is fixed in ``spec.rst`` and ``interface.rst``. The last column names the
 testbench run by its arguments in ``design.json``, the model configuration (``make model``, or
 ``make model-old-rules`` for the first plan's rules, which must fail) or the flow run that must
@@ -156,7 +157,7 @@ show it closed.
      - Not the suggested wait for empty counts, which DR-06 ruled out. Effective reservations step
        by one per cycle, lowering only with room at least BUBBLE and raising only while the sum
        is below 64, so occupancy never exceeds them and their sum never exceeds 64.
-     - ``+test=config +seed=4`` and ``+test=config +seed=10 +stop=11`` (12, 12, 40 under load,
+     - ``+test=config +seed=4 +then_seed=10 +then_stop=11`` (two passes) (12, 12, 40 under load,
        downstream capacity asserted, then fills at 8, 8, 48 and 20, 20, 24), reservation stepping
        in ``message_request`` and ``message_data`` (a write of 5, 4 to 4, 5 under traffic)
    * - DR-18
@@ -165,7 +166,7 @@ show it closed.
        injection needs, and the core's request was never eligible, however old.
      - serious
      - Starvation hold. After 16 cycles of an injected head short of room, transit heads of that
-       output and VC wait up to 16 cycles, and transit keeps at least 16 cycles between holds.
+       output and VC wait until it is granted (DR-22 gives the end of a hold).
      - ``+test=starvation +seed=5 +then_seed=11 +then_stop=0`` (two passes) (a transit stream
        of each VC with one credit per cycle, injection wait bounded by 40 cycles),
        ``+test=hold +seed=13 +stop=8`` (a hold on every lane output, VC and agent, ended by the
@@ -201,3 +202,23 @@ show it closed.
        chains are restitched by clock branch, which takes most hold buffers off the column.
      - global route run p9 (overflow and horizontal demand per band over the column), placed
        timing of the head advance
+   * - DR-22
+     - The next stop returned one request credit every 8 cycles. A hold of 16 cycles let the room
+       climb from 1 to 3, the hold ended, transit took each credit as it came back, and the next
+       hold ended the same way. The core's request had not left after 2,000 cycles.
+     - serious
+     - A hold ends when the injected head is granted, when nothing of its VC waits any more, or
+       after 64 cycles in a row without a returned credit of the VC. A downstream that returns a
+       credit at least every 64 cycles therefore lets the head out, and a ring whose stops all
+       hold at once cannot lock up.
+     - ``+test=slow_credit +seed=16`` (one credit every 8 cycles at BUBBLE 4, entries freed 20
+       or 30 cycles after arrival at BUBBLE 20)
+   * - DR-23
+     - VC_RESERVE 4, 4, 56 under a data stream, then 20, 20, 24 and BUBBLE 20, both accepted.
+       Data could not lower while its own stream kept its room below BUBBLE, so request and
+       snoop could not raise, and a core snoop needed a room of 20 out of a reservation of 4.
+       It had not left after 3,000 cycles.
+     - serious
+     - A lowering that waits for room counts toward the starvation hold like an injected head,
+       so its own transit stands back until the reservations have stepped.
+     - ``+test=reserve_step +seed=17``

@@ -1042,9 +1042,12 @@ cycle, for request and snoop on every lane). Both pass on the RTL and fail on a 
 the first plan's rule, as recorded in ``runs/bench_model_replays.rst``.
 
 Signoff allows twelve runs, so a run may take a second seed and stop number (``+then_seed``,
-``+then_stop``). The stop is then reset with the new straps and the test starts again from the
-bench's defaults. The starvation and random runs use this, and each pass delivers as many flits
-in as many cycles as it did when it was a run of its own.
+``+then_stop``) and another test for that pass (``+then_test``). The stop is then reset with the
+new straps and the second pass starts again from the bench's defaults. The config, starvation and
+random runs take a second seed, and ``full_room`` and ``bypass_credit`` share one run. Each pass
+delivers as many flits in as many cycles as it did when it was a run of its own.
+``+test=slow_credit`` and ``+test=reserve_step`` cover the end of a starvation hold against slow
+downstreams and a lowering kept waiting by its own VC's traffic (`Starvation hold`_).
 
 The figures below are signoff's coverage and mutants checks on these runs, with the default draw
 of mutants.
