@@ -2096,8 +2096,137 @@ module ringstop_tb;
     settle(300, "after two injected packets back to back");
   endtask
 
+  // A configuration response head ends a hold like any injected head. A
+  // transit stream keeps the data VC of `port` short of room until the
+  // response head starts a hold, credits then raise the room to exactly
+  // BUBBLE, and the head leaves in a one-cycle gap of older transit requests,
+  // with a data packet from `agent` waiting behind it. When the tail follows
+  // at once, a transit data head must leave before that packet, since the
+  // count restarted at the head. When `tail_wait` requests keep the tail back
+  // past STARVE_WAIT, the packet has started a new hold and none may.
+  task automatic response_hold_trial(int port, int agent, int tail_wait);
+    localparam int LIMIT = 300;
+    localparam int BURST = 30;
+    int start;
+    int credit_at;
+    int credits;
+    int room_before;
+    int room_after;
+    int waiting_after;
+    int head_at;
+    int tail_at;
+    int packet_at;
+    int between;
+    int transit_heads [$];
+    int unsigned packet;
+    bit short_tail;
+    flit_t flit;
+    header_t header;
+    string what;
+    settle(300, "before a response hold trial");
+    while (rx_fifo[port].size() != 0)
+      @(negedge clk);
+    short_tail = tail_wait < STARVE_WAIT;
+    if (short_tail)
+      what = $sformatf("%s, response tail right behind its head, then a %s packet", port_name(port), port_name(PORT_CORE + agent));
+    else
+      what = $sformatf("%s, response tail held back from its head, then a %s packet", port_name(port), port_name(PORT_CORE + agent));
+
+    // transit data stream, credits withheld
+    rx_hold[port][VC_DATA] = 1;
+    lane_auto[port] = 1;
+    lane_offer[port] = 100;
+    lane_classes[port] = 3'(1 << VC_DATA);
+    cycles(60);
+    lane_auto[port] = 0;
+    room_before = settings.reserve[VC_DATA] - rx_occ[port][VC_DATA];
+    if (room_before >= 2 || tx_occ[port][VC_DATA] == 0)
+      fail($sformatf("%s: downstream room %0d and %0d transit flits in the stop before the request, expected below 2 and some",
+                     what, room_before, tx_occ[port][VC_DATA]));
+
+    // request and a younger packet
+    start = cycle;
+    if (!response_by(port, new_tag()))
+      fail($sformatf("no configuration response leaves by %s", port_name(port)));
+    packet = new_tag();
+    flit = agent_flit(VC_DATA, destination_for(agent, port), AGENT_LLC, packet);
+    push_agent(agent, flit, start + 12);
+    push_agent(agent, tail_of(flit), start + 12);
+
+    // older requests with one gap
+    for (int k = 0; k <= BURST + tail_wait; k++)
+      if (k != BURST) begin
+        flit = ring_flit(port, VC_REQUEST, 0, 0, new_tag());
+        header = header_of(flit);
+        header.stamp = 10'(cycle - 500);
+        push_lane(port, with_header(flit, header), start + 30 + k);
+      end
+
+    // credits to BUBBLE, then none
+    credit_at = start + 40;
+    credits = settings.bubble - room_before;
+    head_at = -1;
+    tail_at = -1;
+    packet_at = -1;
+    room_after = -1;
+    waiting_after = 0;
+    while (cycle < start + LIMIT && packet_at < 0) begin
+      if (cycle >= credit_at && credits > 0) begin
+        rx_force[port] = 3'(1 << VC_DATA);
+        credits--;
+      end
+      if (tail_at >= 0 && room_after < 0) begin
+        room_after = settings.reserve[VC_DATA] - rx_occ[port][VC_DATA];
+        waiting_after = tx_occ[port][VC_DATA];
+      end
+      if (tail_at >= 0 && cycle == tail_at + 16)
+        rx_hold[port][VC_DATA] = 0;
+      header = header_of(ring_out_flit[port]);
+      if (ring_out_valid[port] && int'(header.vc) == VC_DATA) begin
+        if (int'(header.source_stop) == stop && header.source_agent == 2'(AGENT_CONFIG)) begin
+          if (is_tail(header))
+            tail_at = cycle;
+          else
+            head_at = cycle;
+        end else if (ring_out_flit[port][287:256] == packet) begin
+          packet_at = cycle;
+        end else if (int'(header.source_stop) != stop && !is_tail(header)) begin
+          transit_heads.push_back(cycle);
+        end
+      end
+      @(negedge clk);
+    end
+    rx_hold[port][VC_DATA] = 0;
+
+    // set-up, then the order
+    if (head_at < 0 || tail_at < 0 || packet_at < 0) begin
+      fail($sformatf("%s: response or packet did not leave within %0d cycles", what, LIMIT));
+    end else if (head_at < credit_at || tail_at > packet_at || room_after < 2 || room_after >= settings.bubble || waiting_after == 0) begin
+      fail($sformatf("%s: response head in cycle %0d (credits from %0d), tail in %0d, packet in %0d, room %0d after the response and %0d transit flits in the stop, expected room 2 to %0d and some",
+                     what, head_at - start, credit_at - start, tail_at - start, packet_at - start, room_after, waiting_after,
+                     settings.bubble - 1));
+    end else if (short_tail ? tail_at - head_at > 4 : tail_at - head_at <= STARVE_WAIT + 2) begin
+      fail($sformatf("%s: response tail %0d cycles after its head", what, tail_at - head_at));
+    end else begin
+      between = 0;
+      foreach (transit_heads[k])
+        if (transit_heads[k] > tail_at && transit_heads[k] < packet_at)
+          between++;
+      if (short_tail && between == 0)
+        fail($sformatf("%s: no transit data head left between the response (cycles %0d and %0d) and the packet (cycle %0d), room %0d after the response",
+                       what, head_at - start, tail_at - start, packet_at - start, room_after));
+      else if (!short_tail && between != 0)
+        fail($sformatf("%s: %0d transit data heads left between the response tail (cycle %0d) and the packet (cycle %0d), %0d cycles after the response head",
+                       what, between, tail_at - start, packet_at - start, tail_at - head_at));
+      else
+        $display("CHECK hold: %s, response in cycles %0d and %0d, packet in %0d, transit data heads between: %0d, room %0d after the response",
+                 what, head_at - start, tail_at - start, packet_at - start, between, room_after);
+    end
+    settle(300, "after a response hold trial");
+  endtask
+
   task automatic run_hold();
-    $display("RUN hold: an injected head short of room on each lane output and VC from each agent, transit heads held until it passes; no hold for a waiting tail; transit heads pass between two injected packets of one VC once the first is granted");
+    $display("RUN hold: an injected head short of room on each lane output and VC from each agent, transit heads held until it passes; no hold for a waiting tail; transit heads pass between two injected packets of one VC once the first is granted; a configuration response head ends a hold and restarts the count");
     lane_eject_percent = 0;
     for (int lane = 0; lane < lane_count; lane++)
       for (int vc = 0; vc < vc_count; vc++)
@@ -2108,7 +2237,12 @@ module ringstop_tb;
         tail_wait_trial(lane, injector);
     for (int lane = 0; lane < lane_count; lane++)
       for (int vc = 0; vc < vc_count; vc++)
-        back_to_back_trial(lane, (lane + vc) % 2, vc);
+        for (int agent = 0; agent < agent_count; agent++)
+          back_to_back_trial(lane, agent, vc);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      response_hold_trial(lane, lane % 2, 0);
+      response_hold_trial(lane, 1 - lane % 2, STARVE_WAIT + 8);
+    end
   endtask
 
   // withheld credits, age ranking, backlog and transit streams against injection
