@@ -2034,14 +2034,16 @@ module ringstop_tb;
                      what, room_before, tx_occ[lane][vc]));
 
     // two injected packets queued back to back
+    // The second agent's packet comes 4 cycles later, so that the named agent's head is the older
+    // one and goes first, since a tie would go to the core.
     send = cycle;
     for (int k = 0; k < 2; k++) begin
       source = vc == VC_DATA && k == 1 ? 1 - agent : agent;
       tags[k] = new_tag();
       flit = agent_flit(vc, destination_for(source, lane), AGENT_LLC, tags[k]);
-      push_agent(source, flit, send);
+      push_agent(source, flit, send + (source == agent ? 0 : 4));
       if (vc == VC_DATA)
-        push_agent(source, tail_of(flit), send);
+        push_agent(source, tail_of(flit), send + (source == agent ? 0 : 4));
     end
 
     // room up to BUBBLE inside the hold, then no credit until 16 cycles after the first packet
@@ -2078,6 +2080,8 @@ module ringstop_tb;
     first_last = first + length - 1;
     if (first == 0 || !delivered_at.exists(second)) begin
       fail($sformatf("%s: injected packets did not both leave within %0d cycles", what, LIMIT));
+    end else if (first != tags[0]) begin
+      fail($sformatf("%s: the packet queued second left first", what));
     end else if (delivered_at[first] < credit_at || room_after < 2 || room_after >= settings.bubble || waiting_after == 0) begin
       fail($sformatf("%s: first packet left in cycle %0d (credits from %0d) with room %0d after it and %0d transit flits in the stop, expected room 2 to %0d and some",
                      what, delivered_at[first] - send, credit_at - send, room_after, waiting_after, settings.bubble - 1));
