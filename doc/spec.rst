@@ -913,10 +913,11 @@ are estimates. The testbench figures are from the RTL at INJ_DEPTH 1.
      - met
      - -4.4 ps with ideal clocks
      - run p3
-   * - lane throughput under the workload
+   * - lane throughput under the sustained workload (`Credit loops`_)
      - 0.9 flits per cycle
-     - 0.926 (least of the four lanes)
-     - testbench, ``+test=workload +seed=1``
+     - not met: 0.765 (least of the four lanes; 0.757 and 0.759 with seeds 2 and 3), listed in
+       ``signoff/pending``
+     - testbench, ``+test=workload +seed=1``, signoff's bench check at commit 7df1518
    * - bypass and buffer latency on the RTL
      - 4 and 6 cycles
      - 4 and 5
@@ -1050,7 +1051,7 @@ delivers as many flits in as many cycles as it did when it was a run of its own.
 downstreams and a lowering kept waiting by its own VC's traffic (`Starvation hold`_).
 
 The figures below are signoff's coverage and mutants checks on these runs, with the default draw
-of mutants.
+of mutants, at commit 4df845f.
 
 .. list-table::
    :header-rows: 1
@@ -1059,16 +1060,16 @@ of mutants.
      - result
      - bar
    * - lines
-     - 739 of 739 (100%), no exclusion
+     - 748 of 748 (100%), no exclusion
      - 90%
    * - branches
-     - 211 of 211 (100%), no exclusion
+     - 212 of 212 (100%), no exclusion
      - 90%
    * - mutants over all modules
-     - 27 of 30 caught, 2 more proved equivalent
+     - 28 of 30 caught, 2 more proved equivalent
      - 26 of 30
    * - mutants in control logic
-     - 17 of 20 caught
+     - 16 of 20 caught
      - 14 of 20
 
 Weaknesses
@@ -1076,9 +1077,10 @@ Weaknesses
 
 The six surviving mutants change nothing that reaches a pin, so no test at the pins can catch
 them. Signoff names a mutated loop instance only by a flattened index, so we put each change into
-every instance of its expression in a copy of the RTL. The bench catches every instance that a pin
-can show, and the ones it misses are of the kinds below. Every run checks at the pins that the
-condition each of them would need never arises.
+every instance of its expression in a copy of the RTL, or into one instance at a time where the
+bench caught the others. The bench catches every instance that a pin can show, and the ones it
+misses are of the kinds below. Every run checks at the pins that the condition each of them would
+need never arises.
 
 .. list-table::
    :header-rows: 1
@@ -1092,36 +1094,36 @@ condition each of them would need never arises.
      - tail room flag of a request or snoop VC held low (``u_credit.tail_idle``)
      - only data tails read the tail room flag
      - every request and snoop flit leaves with its last bit set
-   * - 104
+   * - 103
      - tail bit of the core queue's request head read as 0 where the hold counts waiting heads
        (``u_allocator.inject_waiting``)
      - a request head is never a tail
      - as for 4
-   * - 21
-     - a granted injected data tail, instead of its head, ends a starvation hold
-       (``u_allocator.inject_head_granted``)
-     - the packet lock keeps transit data heads back until that tail is granted, so the hold ends
-       in time either way
-     - no data flit between a head and its tail on any output
-   * - 95
+   * - 102
+     - a starvation hold not cleared by reset (``u_allocator.hold``)
+     - after reset no injected head waits and no lowering is pending, so a hold left over ends in
+       the first cycle after reset, before any flit can be a transit head
+     - a flit sent in the first cycle after reset leaves (``+test=reset``)
+   * - 94
      - packet lock ignored for a source and an output that the source never reaches
        (``u_allocator.eligible``)
      - the source's candidates never target that output
-     - as for 21, and ``+test=order`` offers every data source to each output it can reach while
-       a lane packet holds that output
-   * - 26
+     - no data flit between a head and its tail on any output, and ``+test=order`` offers every
+       data source to each output it can reach while a lane packet holds that output
+   * - 24
      - source bits of a grant taken from a candidate that never targets that output
        (``u_allocator.out_grant_source``)
      - the candidate's slot never requests that output
      - every flit leaves by the port its route gives, unchanged
-   * - 98
+   * - 97
      - a header bit of the response buffer held at 1 (``u_config.head_header``)
      - the bit is 1 in every response (source agent 2, data VC), and the buffer reaches no output
        before its first write
      - no configuration response leaves that no request asked for
 
-The instances of mutant 104's expression that a pin can show, a waiting data tail or response
-tail that would start a hold, are caught by the tail trials of ``+test=hold``.
+The LLC's response slot is never filled, so the instances of the hold's expressions for it cannot
+change anything. The back-to-back and response trials of ``+test=hold`` catch every other instance
+of the grant that ends a hold.
 
 References
 ==========
