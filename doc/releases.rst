@@ -3,8 +3,8 @@ Releases
 ========
 
 Every release of the ring stop, newest last. A release is a commit of ``main`` on which ``make
-signoff`` ran from an empty build folder, or as the entry says, and gave SIGNOFF PASS; its run
-record holds the figures. Tags are not kept with the repository, so the commit below is the
+signoff`` ran from an empty build folder, or as the entry says; its run record holds the figures.
+Only a release whose verdict is SIGNOFF PASS is signed off. Tags are not kept with the repository, so the commit below is the
 release.
 
 .. list-table::
