@@ -956,6 +956,11 @@ proc vt_rounds {} {
 }
 
 timing_summary routed
+# Drivers of pins over their slew limit first take a faster flavour, which moves no cell, and only
+# pins still over the limit then resize their drivers. The resize's detailed route stopped with
+# DRT-1231 on scan-enable pins beside the moved cells on runs p18 and p22.
+lassign [slew_round] swapped undone
+puts $summary "slew swaps before the resize: $swapped kept, $undone undone"
 set resized [resize_round]
 if {$resized} {
   timing_summary resized
