@@ -486,6 +486,17 @@ empty until routing is reached.
      - 78,596
      - 12,663.9
      - `p21.rst`
+   * - p22
+     - 7df1518 from empty (release 1.1 run)
+     - ECO, stopped by DRT-1231 in the resize step's route
+     - -55.8 (routed)
+     - -0.45
+     - +4.9
+     - 0
+     - 0
+     - 68,677 placed
+     - not read
+     - `p22.rst`
 
 The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``, ``p19_routed.png``, ``p20_routed.png``, ``p21_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``
