@@ -363,8 +363,11 @@ macro in the trial on the placed database, so they do not rest on the macros' vi
 Open items that integration has to know
 =======================================
 
-Release 1.0.3 (commit 8ae75d3, run p21; ``doc/releases.rst``) is signed off, and
-``signoff/pending`` is empty. What the chip still has to allow for:
+Release 1.0.3 (commit 8ae75d3, run p21; ``doc/releases.rst``) is signed off. The commits after it
+change the starvation hold and time ``scan_en`` in shift mode, and are not yet released.
+``signoff/pending`` lists the lane throughput under the sustained workload that the specification
+defines (0.765 flits per cycle on the least lane against 0.9). What the chip still has to allow
+for:
 
 - Timing margin: setup at SS is met by 4.7 ps and hold at FF by 5.4 ps inside the block, after
   the 25 ps setup and 8 ps hold uncertainties. The clock must not be planned above 1.0 GHz at
@@ -372,8 +375,8 @@ Release 1.0.3 (commit 8ae75d3, run p21; ``doc/releases.rst``) is signed off, and
 - The macros: every path through a ``fakeregfile_64x64`` rests on its typical-only view with a
   10% derate, their power and IR share on their Liberty power plus 1.5 mW each, and they ship no
   layout.
-- The bench on the final netlist runs without cell or wire delays (bypass 4 cycles, buffer 5,
-  0.926 flits per cycle per lane), so it shows the netlist's cycle behaviour; the timing stands
-  in the slack figures.
+- The bench on the final netlist runs without cell or wire delays (bypass 4 cycles, buffer 5 in
+  release 1.0.3), so it shows the netlist's cycle behaviour; the timing stands in the slack
+  figures.
 - Earlier runs' open rows (setup, hold, clock-pin slew and data-pin slew in runs p11 to p14) are
   closed in release 1.0; their records are in ``runs/``.
