@@ -298,10 +298,12 @@ every arc.
 A timing view has a setup and a hold arc from ``clk`` to every input that reaches a register, a
 clock-to-output arc to every output as a table over the output load, and the capacitance of every
 pin. The 17 header bits that the stop ignores on each injection port (9:6, 11:10, 15 and 25:16 of
-``core_inj_flit`` and ``llc_inj_flit``) have no arc. The func SDC holds ``scan_en`` at 0, so the
-func views have no ``scan_en`` arc. The shift SDC leaves it free, so the shift views have a setup and
-a hold arc on ``scan_en`` as on any other input, taken into the SE pin of every scan flop and the
-test enable of every clock gate, besides the ``scan_in`` and ``scan_out`` arcs.
+``core_inj_flit`` and ``llc_inj_flit``) have no arc. The shift SDC leaves ``scan_en`` free, so the
+shift views have a setup and a hold arc on it as on any other input, taken into the SE pin of every
+scan flop and the test enable of every clock gate, besides the ``scan_in`` and ``scan_out`` arcs.
+The chip times ``scan_en`` with the shift views. The func SDC holds it at 0, yet
+``write_timing_model`` still writes a ``scan_en`` arc into the func views (on the layout of trial
+p22e a setup of -129.2 ps at SS), which is not the one to time it by.
 
 A view carries no derate, because ``write_timing_model`` sets the SDC's derates, port delays and
 loads aside while it writes (a trial with and without the derates gave the same file). The chip
