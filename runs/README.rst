@@ -497,7 +497,18 @@ empty until routing is reached.
      - 68,677 placed
      - not read
      - `p22.rst`
+   * - p22e
+     - 59771e0 on p22's routed database (trial)
+     - signoff (no verdict when recorded; every ended check passed)
+     - +5.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 79,788
+     - 12,804.6
+     - `p22.rst`
 
-The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``, ``p19_routed.png``, ``p20_routed.png``, ``p21_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
+The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``, ``p19_routed.png``, ``p20_routed.png``, ``p21_routed.png``, ``p22e_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``
 draws the routed wires from a GDS.

@@ -64,6 +64,59 @@ does not give the pin an access point, since the router's pin access sees the sa
 again. Commit 59771e0 makes the drivers of pins over their slew limit take a faster flavour first,
 which moves no cell and keeps every wire, and resizes only where a pin is still over the limit.
 
+Trial p22e: the ECO in its new order on p22's routed database
+=============================================================
+
+A clone of 59771e0 took a copy of p22's build folder without its ECO folder and ran ``make
+signoff THREADS=12`` from there. Every stage up to detailed route was up to date, since none of
+their inputs had changed, so the ECO, the final layout, the views, signoff and the own checks ran.
+This is a trial on a release run's database, not a release: the release must run from an empty
+build folder.
+
+The slew swaps took two drivers one flavour faster and left no pin over its limit, so nothing was
+resized and no wire changed. Three rounds of Vt swaps then closed setup at SS
+(``eco/reports/summary.rpt``)::
+
+  slew swaps before the resize: 2 kept, 0 undone
+  resize: no pin over its slew limit, so no cell is resized
+  round 1 setup: 384 swaps kept, 0 undone
+  round 1 skew: 4 swaps kept, 0 undone
+  round 1 hold: 1 swaps kept, 0 undone
+  round 2 setup: 3 swaps kept, 0 undone
+  vt_swapped_cells 394 L->SL 388 R->SL 1 SL->L 4 L->R 1
+  ECO MET setup ss 5.76 >= 4.00
+  ECO MET hold ss 13.39 >= 5.04
+  ECO MET hold ff 5.06 >= 5.04
+  ECO MET register_skew ss 49.10 <= 50.00
+  ECO MET port_offset ss 27.15 <= 30.00
+  ECO SHORT register_skew ff 52.21 > 50.00
+  ECO SHORT port_offset ff 33.32 > 30.00
+
+The skew rounds found no swap that moved the FF figures. Final layout: 79,788 cells,
+12,804.6 um2, 59.1% utilization, GDS 155,489,494 bytes (picture ``runs/p22e_routed.png``, drawn
+from that GDS by ``scripts/routed_picture.py``).
+
+The views of both modes were written (``views/summary_*.rpt``)::
+
+  func ss wns_ps 5.8 tns_ps 0.0 whs_ps 13.4 ths_ps 0.0 clock_mean_ps 334.3
+  func ff wns_ps 215.6 tns_ps 0.0 whs_ps 5.1 ths_ps 0.0 clock_mean_ps 220.4
+  shift ss wns_ps 3915.2 tns_ps 0.0 whs_ps 13.4 ths_ps 0.0 clock_mean_ps 334.3
+  shift ff wns_ps 4139.5 tns_ps 0.0 whs_ps 5.1 ths_ps 0.0 clock_mean_ps 220.4
+
+The shift views carry the ``scan_en`` arc: setup 346.1 ps (rise) and 333.3 ps (fall) and hold
+144.2 and 150.5 ps against ``clk`` at SS, setup 220.8 and 236.8 ps and hold 118.2 and 118.1 ps at
+FF. The func view at SS has a ``scan_en`` arc too, which ``write_timing_model`` writes despite the
+case analysis.
+
+When this record was written, signoff's full run on the trial layout had passed every check that
+had ended: lock, size, placement, structure, design, grid, coverage, bench, crossings, equiv,
+macros, lvs, parasitics, electrical, corners, slack (36 items, setup and hold of both modes at SS,
+TT and FF, ``scan_en``'s paths in shift mode among them), gatesim, power, drc, mutants, ir, routing
+and rtl. Its timing audits (clocks, sdc, constrained, exceptions), the goals check, under which the
+lane throughput stands in ``signoff/pending``, and the own checks were still running, so the trial
+has no verdict here. The ECO's figures put the register skew at FF (52.2 ps) and the largest
+port-register offset at FF (33.3 ps) over the limits of the own clock-arrival check (50 and 30 ps).
+
 Stage times: synthesis and placement 7 minutes, the tree 15 (beside the bench and mutant runs),
 global route 58, detailed route 59, the ECO 37 until it stopped.
 
@@ -71,12 +124,14 @@ What stays open
 ===============
 
 - Release 1.1 has no run from an empty build folder that reached signoff. The next release run
-  starts from the commit that carries the ECO's order.
+  starts from the commit that carries the ECO's order; trial p22e shows that order getting
+  through the ECO on this layout.
 - The clock figures at FF after detailed route (register skew 52.2 ps, 7 port registers up to
-  33.3 ps from the mean) are over the specification's 50 and 30 ps; the ECO's skew rounds are the
-  stage that answers them.
-- ``scan_en``'s paths have been timed in shift mode only on a global-route database of release
-  1.0.3's RTL (``make mode_reports STAGE=groute``: setup +3,877.3 ps at SS, the worst path ending
-  at a clock gate's test enable 432 ps after the port, and hold as in func mode), and the shift
-  view with its ``scan_en`` arc was written only from that RTL's tree-stage database; signoff has
-  not timed them on a routed layout yet.
+  33.3 ps from the mean) are over the specification's 50 and 30 ps, and the ECO's skew rounds did
+  not move them in trial p22e. The tree and its balance aim at SS; FF drifted from 33.2 ps of
+  register skew in release 1.0.3's global route to 50.4 ps in this one, and the cause was not
+  traced.
+- ``scan_en``'s paths were timed by signoff's slack check only on trial p22e's layout, not on a
+  release. On a global-route database of release 1.0.3's RTL (``make mode_reports STAGE=groute``)
+  the worst shift-mode setup path ended at a clock gate's test enable 432 ps after the port
+  (+3,877.3 ps).
