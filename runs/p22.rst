@@ -120,6 +120,10 @@ port-register offset at FF (33.3 ps) over the limits of the own clock-arrival ch
 Stage times: synthesis and placement 7 minutes, the tree 15 (beside the bench and mutant runs),
 global route 58, detailed route 59, the ECO 37 until it stopped.
 
+The release run's stages are kept in ``/var/cache/ringstop/p22r`` (up to detailed route) and the
+trial's in ``/var/cache/ringstop/p22t`` (to the final layout and views), outside the repository;
+``make`` with ``BUILD=`` pointing there reruns only the stages whose inputs changed.
+
 What stays open
 ===============
 
