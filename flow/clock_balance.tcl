@@ -64,12 +64,16 @@ namespace eval clock_balance {
     return [sta::find_pin [string map {\\ {}} [$iterm getName]]]
   }
 
-  proc arrival_ss {iterm} {
+  proc arrival_at {iterm corner} {
     set arrivals [clock_report::arrivals [sta_pin $iterm]]
-    if {![dict exists $arrivals ss]} {
-      error "clock_balance: no clock arrival at [$iterm getName]"
+    if {![dict exists $arrivals $corner]} {
+      error "clock_balance: no clock arrival at [$iterm getName] at $corner"
     }
-    return [dict get $arrivals ss]
+    return [dict get $arrivals $corner]
+  }
+
+  proc arrival_ss {iterm} {
+    return [arrival_at $iterm ss]
   }
 
   proc output_net {inst} {
@@ -325,16 +329,16 @@ namespace eval clock_balance {
     return $moved
   }
 
-  # Target: the arrival that the given share of clock pins reaches, over the leaves of the
-  # tree's own nets and of the gates that drive their pins directly
-  proc target {share leaves} {
+  # Target: the arrival that the given share of clock pins reaches at a corner, over the leaves of
+  # the tree's own nets and of the gates that drive their pins directly
+  proc target {share leaves {corner ss}} {
     worst_slack -max
     set weighted {}
     dict for {net leaf} $leaves {
       set sinks [lindex $leaf 1]
       set times {}
       foreach sink [lrange $sinks 0 3] {
-        lappend times [arrival_ss $sink]
+        lappend times [arrival_at $sink $corner]
       }
       lappend weighted [list [clock_report::mean $times] [llength $sinks]]
     }
@@ -427,13 +431,20 @@ namespace eval clock_balance {
 
   # Late leaves give back delay buffers. The tree stage delays early leaves on placement
   # estimates; on global-route parasitics some of them come out late, and the passes below only add
-  # delay. A leaf later than the target by more than the tolerance loses, nearest its driver first,
-  # the delay buffers (cell, named clock_balance_*, each driving the next alone) in front of its
-  # driver, while the delay that each buffer is measured to add still leaves the leaf no earlier
-  # than the tolerance before the target. Returns {leaves late buffers removed}.
-  proc undelay_late_leaves {cell target tolerance_ps} {
+  # delay, with each leaf's count taken from the delay that one buffer adds on average, so that
+  # they also leave some leaves late (8 before the passes and 14 after them on the global route of
+  # run p22). Targets are given for one corner or more, as {corner ps ...}. A leaf later than a
+  # corner's target by more than the tolerance loses, nearest its driver first, the delay buffers
+  # (cell, named clock_balance_*, each driving the next alone) in front of its driver, for as long
+  # as each removal brings the leaf nearer its targets at the corner where it is farthest from
+  # them, with the delay that the buffer is measured to add at each corner. Read at SS alone, the
+  # leaf of u_switch.gen_slice[0].gen_lane_output[1].flit_q[*] on run p22 stayed 25 ps after the
+  # target at SS and came out 31 ps after the mean at FF, which set the register skew and the port
+  # registers' offset there. Returns {leaves late buffers removed}.
+  proc undelay_late_leaves {cell targets tolerance_ps} {
     worst_slack -max
     set leaves [leaf_nets [[ord::get_db_block] findNet clk]]
+    set corners [dict keys $targets]
     set late_leaves 0
     set removals {}
     dict for {net leaf} $leaves {
@@ -441,12 +452,19 @@ namespace eval clock_balance {
       if {$driver_input eq "NULL"} {
         continue
       }
-      set times {}
-      foreach sink [lrange $sinks 0 3] {
-        lappend times [arrival_ss $sink]
+      set late {}
+      set is_late 0
+      foreach corner $corners {
+        set times {}
+        foreach sink [lrange $sinks 0 3] {
+          lappend times [arrival_at $sink $corner]
+        }
+        dict set late $corner [expr {[clock_report::mean $times] - [dict get $targets $corner]}]
+        if {[dict get $late $corner] > $tolerance_ps} {
+          set is_late 1
+        }
       }
-      set late [expr {[clock_report::mean $times] - $target}]
-      if {$late <= $tolerance_ps} {
+      if {!$is_late} {
         continue
       }
       incr late_leaves
@@ -471,11 +489,17 @@ namespace eval clock_balance {
           break
         }
         set buffer_input [$inst findITerm A]
-        set added [expr {[arrival_ss $input] - [arrival_ss $buffer_input]}]
-        if {$late - $added < -$tolerance_ps} {
+        set after {}
+        foreach corner $corners {
+          set added [expr {[arrival_at $input $corner] - [arrival_at $buffer_input $corner]}]
+          dict set after $corner [expr {[dict get $late $corner] - $added}]
+        }
+        set farthest_now [tcl::mathfunc::max {*}[lmap value [dict values $late] {expr {abs($value)}}]]
+        set farthest_after [tcl::mathfunc::max {*}[lmap value [dict values $after] {expr {abs($value)}}]]
+        if {$farthest_after >= $farthest_now} {
           break
         }
-        set late [expr {$late - $added}]
+        set late $after
         lappend removals $inst $input
         set input $buffer_input
       }

@@ -93,6 +93,9 @@ set clock_balance::spare_late_leaves $::env(BALANCE_SPARE_LATE_LEAVES)
 global_route -start_incremental
 set target [clock_balance::target 0.95 [clock_balance::leaf_nets [$block findNet clk]]]
 puts $summary [format "balance_target_ss_ps %.1f" $target]
+# The late leaves are read at FF too, against the arrival that the same share of pins reaches there
+set targets [dict create ss $target ff [clock_balance::target 0.95 [clock_balance::leaf_nets [$block findNet clk]] ff]]
+puts $summary [format "balance_target_ff_ps %.1f" [dict get $targets ff]]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -113,7 +116,7 @@ if {[llength $late_gates]} {
 }
 puts $summary "balance_late_gates [llength $late_gates] moved $moved kept $clock_balance::gates_kept"
 if {$::env(BALANCE_UNDELAY_LATE)} {
-  lassign [clock_balance::undelay_late_leaves $::env(BALANCE_BUFFER) $target $::env(BALANCE_TOLERANCE_PS)] \
+  lassign [clock_balance::undelay_late_leaves $::env(BALANCE_BUFFER) $targets $::env(BALANCE_TOLERANCE_PS)] \
     late_leaves undelayed
   puts $summary "balance_late_leaves $late_leaves delay_buffers_removed $undelayed"
 }
@@ -126,6 +129,13 @@ set serial_before $clock_balance::serial
 set history [clock_balance::delay_early_leaves $::env(BALANCE_BUFFER) $target \
   $::env(BALANCE_TOLERANCE_PS) $::env(BALANCE_PASSES)]
 clock_balance::legalize_new $before_balance
+# Leaves that the passes left late give back their buffers again, after legalization, whose list
+# of kept cells must not hold a removed one; a removal moves no cell
+if {$::env(BALANCE_UNDELAY_LATE)} {
+  lassign [clock_balance::undelay_late_leaves $::env(BALANCE_BUFFER) $targets $::env(BALANCE_TOLERANCE_PS)] \
+    late_leaves undelayed
+  puts $summary "balance_late_leaves_after_passes $late_leaves delay_buffers_removed $undelayed"
+}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_balance.rpt
 step_record balance {def segments}
 estimate_parasitics -global_routing
