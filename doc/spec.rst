@@ -655,6 +655,14 @@ sits before the gate's clock pin, and on a tree net it drives only the leaf's ow
 gates hung on the same net keep their arrival. New clock cells are legalized with every other cell
 locked, since legalizing them together with the logic lengthened the wires by 14% (run p8d).
 
+After the first global route the balance runs again on global-route parasitics
+(``flow/groute.tcl``), with targets at SS and at FF, each the arrival that 95% of the pins reach
+at that corner. A leaf that lies more than the 8 ps tolerance after either target gives back the
+delay cells in front of it, nearest its driver first, for as long as each removal brings it nearer
+its targets at the corner where it is farthest from them. This runs before the delay passes and
+again after them, since a pass's count comes from the mean delay of one cell and leaves some
+leaves late.
+
 Driving 25 fF and about 3 fF of wire, a macro's ICGx8DC at SS takes about 50 ps with a slew of about
 55 ps, inside the 60 ps limit (an ICGx1 would give 246 ps at TT).
 

@@ -128,14 +128,26 @@ set before_balance [clock_balance::placed_cells]
 set serial_before $clock_balance::serial
 set history [clock_balance::delay_early_leaves $::env(BALANCE_BUFFER) $target \
   $::env(BALANCE_TOLERANCE_PS) $::env(BALANCE_PASSES)]
-clock_balance::legalize_new $before_balance
-# Leaves that the passes left late give back their buffers again, after legalization, whose list
-# of kept cells must not hold a removed one; a removal moves no cell
+# Leaves that the passes left late give back their buffers again. The cells that legalization
+# keeps are then found again by name, so that the list holds no removed buffer. Parasitics are
+# estimated from placement after the removals, as after the first removals, where the delay
+# passes do it: with the removals right before the end of the incremental route instead, the
+# electrical repair stopped with EST-0104 (inconsistent parasitics state) in trial t1.
 if {$::env(BALANCE_UNDELAY_LATE)} {
+  set kept_names [lmap inst $before_balance {$inst getName}]
   lassign [clock_balance::undelay_late_leaves $::env(BALANCE_BUFFER) $targets $::env(BALANCE_TOLERANCE_PS)] \
     late_leaves undelayed
   puts $summary "balance_late_leaves_after_passes $late_leaves delay_buffers_removed $undelayed"
+  set before_balance {}
+  foreach name $kept_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend before_balance $inst
+    }
+  }
+  estimate_parasitics -placement
 }
+clock_balance::legalize_new $before_balance
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_balance.rpt
 step_record balance {def segments}
 estimate_parasitics -global_routing
