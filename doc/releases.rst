@@ -69,3 +69,19 @@ release.
        at FF, register skew 45.5 and 40.0 ps, port registers within 23.8 and 20.0 ps of the
        mean at SS and FF, wires, cells and power as in 1.0.2. RTL, constraints and targets as
        in 1.0.2.
+   * - 1.1
+     - 1adc3a4
+     - p23, ``runs/p23.rst``
+     - SIGNOFF OPEN, not signed off: 28 checks passed, lock among them; goals open on the lane
+       throughput under the sustained workload (0.765 against 0.9, in ``signoff/pending``);
+       frozen, antenna, rebuilt and levels not applicable. ``make signoff THREADS=12`` from an
+       empty build folder at the commit, with the locked limits beside the clone. Own checks
+       passed (scan shift of 16 chains, four-state reset, SLVT 11.4%, floorplan 11 rules,
+       abutment) except the clock arrival at FF: register skew 50.9 ps and 3 port registers up
+       to 31.3 ps from the mean, against 50 and 30 ps (in ``signoff/pending``).
+     - The starvation hold ends at the injected head's grant, when nothing waits any more, or
+       after 64 cycles without a returned credit, with a waiting lowering of a reservation
+       counting toward it (RTL, design review DR-22 and DR-23). ``scan_en`` is timed in shift
+       mode against its 350 ps budget, and the shift views at SS and FF carry its arc. The
+       specification defines the sustained workload. The ECO tries faster flavours on slow
+       drivers before it resizes any. Setup +4.1 ps at SS, hold +5.2 ps at FF, 79,788 cells.

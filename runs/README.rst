@@ -508,7 +508,29 @@ empty until routing is reached.
      - 79,788
      - 12,804.6
      - `p22.rst`
+   * - p23
+     - 1adc3a4 from empty (release 1.1)
+     - signoff (SIGNOFF OPEN: lane throughput; own clock-arrival check fails at FF)
+     - +4.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 79,788
+     - 12,804.6
+     - `p23.rst`
+   * - t1
+     - d8be070 on p22's tree database (trial, global route only)
+     - global route (repaired)
+     - +30.9 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - not run
+     - not read
+     - not read
+     - `p23.rst`
 
-The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``, ``p19_routed.png``, ``p20_routed.png``, ``p21_routed.png``, ``p22e_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
+The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``, ``p19_routed.png``, ``p20_routed.png``, ``p21_routed.png``, ``p22e_routed.png``, ``p23_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``
 draws the routed wires from a GDS.
