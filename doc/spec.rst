@@ -1009,8 +1009,8 @@ are estimates. The testbench figures are from the RTL at INJ_DEPTH 1.
      - run p23, ``make check-clock``
    * - register skew and port register arrival after global route, balance of commit d8be070
      - 50 and 30 ps at SS and FF
-     - 36.3 and 38.8 ps of skew, port registers within 19.7 and 17.5 ps, at SS and FF; not yet
-       routed
+     - 36.3 and 38.8 ps of skew, port registers within 19.7 and 17.5 ps, at SS and FF; after
+       detailed route 43.4 and 46.6 ps, port registers within 21.8 and 23.6 ps
      - trial t1 on run p22's tree database
 
 The placed slack per stage in each run, in ps:

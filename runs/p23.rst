@@ -183,7 +183,22 @@ incremental route, stopped the electrical repair with EST-0104; the second ran t
   clock repaired    ff mean_ps 231.0 register_skew_ps 38.8 port_offset_ps 17.5 port_over 0
 
 against p23's 43.3 / 50.4 ps of register skew and 26.7 / 33.9 ps of port offset at SS / FF after
-repair, with the same setup and hold. The trial's stages are kept in ``/var/cache/ringstop/t1``,
+repair, with the same setup and hold. After the release run, the trial's detailed route (12
+threads) ended with 0 violations, further from setup closure than p23's and with the clock
+figures within their limits on the extracted wires (``route/reports/summary.rpt`` and
+``clock.rpt`` of the trial)::
+
+  routed     ss wns_ps -83.1 tns_ps -700.7 whs_ps 13.0 ths_ps 0.0
+  routed     ff wns_ps 220.6 tns_ps 0.0 whs_ps 5.6 ths_ps 0.0
+
+  corner group             pins least_ps  mean_ps  most_ps  skew_ps off_mean_ps over_30.0
+  ss     registers        17017    312.9    334.8    356.3     43.4       21.8        0
+  ss     port_registers    8321    312.9    335.6    356.0     43.1       21.8        0
+  ff     registers        17017    201.2    220.8    247.8     46.6       27.1        0
+  ff     port_registers    8321    202.6    223.2    244.4     41.8       23.6        0
+
+against p23's routed 47.3 / 50.9 ps of register skew and 25.1 / 31.3 ps of port offset at SS /
+FF, and -60.2 ps of setup at SS. The trial's stages are kept in ``/var/cache/ringstop/t1``,
 outside the repository.
 
 What stays open
@@ -191,9 +206,9 @@ What stays open
 
 - The lane throughput (0.765 against 0.9), in ``signoff/pending``.
 - The FF clock figures of this release (50.9 and 31.3 ps against 50 and 30 ps), in
-  ``signoff/pending`` as an own row. The balance of d8be070 meets them at global route in trial
-  t1; no detailed route or final layout of it has been judged yet, and the next release carries
-  it.
+  ``signoff/pending`` as an own row. The balance of d8be070 meets them after global route and
+  after detailed route in trial t1 (46.6 and 23.6 ps at FF routed), at 23 ps worse setup before
+  the ECO; no final layout of it has been judged by signoff, and the next release carries it.
 - Setup at SS is met by 4.1 ps and hold at FF by 5.2 ps.
 - This run's global route did not repeat p22's: with the same inputs and 12 threads, its records
   match up to the DEF after the electrical repair, and the global router's segments record of
