@@ -520,13 +520,13 @@ empty until routing is reached.
      - 12,804.6
      - `p23.rst`
    * - t1
-     - d8be070 on p22's tree database (trial, global route only)
-     - global route (repaired)
-     - +30.9 (global route)
+     - d8be070 on p22's tree database (trial)
+     - ECO (all margins and clock limits met)
+     - +6.57 (ECO)
      - 0
-     - +5.0 (global route)
+     - +5.61 (ECO)
      - 0
-     - not run
+     - 0 (router)
      - not read
      - not read
      - `p23.rst`

@@ -198,7 +198,22 @@ figures within their limits on the extracted wires (``route/reports/summary.rpt`
   ff     port_registers    8321    202.6    223.2    244.4     41.8       23.6        0
 
 against p23's routed 47.3 / 50.9 ps of register skew and 25.1 / 31.3 ps of port offset at SS /
-FF, and -60.2 ps of setup at SS. The trial's stages are kept in ``/var/cache/ringstop/t1``,
+FF, and -60.2 ps of setup at SS. The ECO on the trial's routed database (12 threads) then met
+every margin and both clock limits at both corners, with Vt swaps alone
+(``eco/reports/summary.rpt`` of the trial)::
+
+  slew swaps before the resize: 2 kept, 0 undone
+  resize: no pin over its slew limit, so no cell is resized
+  vt_swapped_cells 515 L->SL 515
+  ECO MET setup ss 6.57 >= 4.00
+  ECO MET hold ss 13.03 >= 5.04
+  ECO MET hold ff 5.61 >= 5.04
+  ECO MET register_skew ss 43.41 <= 50.00
+  ECO MET port_offset ss 21.83 <= 30.00
+  ECO MET register_skew ff 46.61 <= 50.00
+  ECO MET port_offset ff 23.61 <= 30.00
+
+The final layout, views and signoff did not run on the trial. The trial's stages are kept in ``/var/cache/ringstop/t1``,
 outside the repository.
 
 What stays open
@@ -207,8 +222,9 @@ What stays open
 - The lane throughput (0.765 against 0.9), in ``signoff/pending``.
 - The FF clock figures of this release (50.9 and 31.3 ps against 50 and 30 ps), in
   ``signoff/pending`` as an own row. The balance of d8be070 meets them after global route and
-  after detailed route in trial t1 (46.6 and 23.6 ps at FF routed), at 23 ps worse setup before
-  the ECO; no final layout of it has been judged by signoff, and the next release carries it.
+  after detailed route and after the ECO in trial t1 (46.6 and 23.6 ps at FF, setup +6.57 ps
+  at SS and hold +5.61 ps at FF after the ECO); no final layout of it has been judged by signoff,
+  and the next release carries it.
 - Setup at SS is met by 4.1 ps and hold at FF by 5.2 ps.
 - This run's global route did not repeat p22's: with the same inputs and 12 threads, its records
   match up to the DEF after the electrical repair, and the global router's segments record of
