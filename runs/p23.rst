@@ -213,8 +213,11 @@ every margin and both clock limits at both corners, with Vt swaps alone
   ECO MET register_skew ff 46.61 <= 50.00
   ECO MET port_offset ff 23.61 <= 30.00
 
-The final layout, views and signoff did not run on the trial. The trial's stages are kept in ``/var/cache/ringstop/t1``,
-outside the repository.
+The final layout, views and signoff did not run on the trial. The trial's stages, up to the ECO,
+are kept in ``/var/cache/ringstop/t1`` and the release run's, up to the views and signoff, in
+``/var/cache/ringstop/rel11``, outside the repository. The trial ran its global route, detailed
+route and ECO scripts directly, so its folder carries no stage hashes for them and ``make`` would
+run them again; their databases serve as inputs to a direct run of the next script.
 
 What stays open
 ===============
