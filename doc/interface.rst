@@ -459,9 +459,9 @@ Where requests meet
    * - room of a lane output and VC
      - transit heads and injected heads
      - After 16 cycles in which an injected head of that VC, or a lowering of its effective
-       reservation, is short of room, transit heads of that VC to that output wait until an
-       injected head is granted there or neither waits any more, or until 64 cycles in a row pass
-       with no credit of that VC back from that output. The count restarts when a hold ends, when
+       reservation (as it stood in the cycle before), is short of room, transit heads of that VC
+       to that output wait until an injected head is granted there or neither waits any more, or
+       until 64 cycles in a row pass with no credit of that VC back from that output. The count restarts when a hold ends, when
        an injected head of the VC is granted there and when neither waits. Tails are never held.
    * - core ejection output
      - a flit for the core and a flit for the configuration unit

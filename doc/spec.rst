@@ -224,9 +224,9 @@ A steady stream of transit flits can keep the room of a VC at 2 or 3, below the 
 injection needs, for as long as the stream lasts. The same stream can keep a lowering of the VC's
 effective reservation waiting (next section). For each lane output and VC the allocator therefore
 counts the cycles in which an injection head of that VC routed there, or a lowering of that VC's
-reservation, is short of room. At STARVE_WAIT (16) it sets a hold, and transit heads of that VC to
-that output are not eligible. Transit tails still pass, since each closes a packet that already
-holds the output. The hold ends when an injection head of the VC is granted there, when neither an
+reservation, is short of room. The allocator sees a lowering as it stood in the cycle before. At
+STARVE_WAIT (16) it sets a hold, and transit heads of that VC to that output are not eligible.
+Transit tails still pass, since each closes a packet that already holds the output. The hold ends when an injection head of the VC is granted there, when neither an
 injection head nor a lowering of the VC waits there any more, or after STARVE_QUIET (64) cycles in a
 row in which no credit of the VC came back from that output. The count restarts from zero when a
 hold ends, when an injection head of the VC is granted to the output, and when neither waits there.
@@ -874,7 +874,8 @@ Threshold voltage mix
 ---------------------
 
 SLVT cells may be at most 35% of cells. Synthesis maps logic to LVT and SLVT only and reads RVT
-for the clock gates that the RTL instantiates, and the ECO swaps flavours where setup or hold needs it.
+for the clock gates that the RTL instantiates, and the ECO swaps flavours where setup, hold or a
+slew limit needs it.
 
 Measured
 ========
