@@ -926,7 +926,8 @@ are estimates. The testbench figures are from the RTL at INJ_DEPTH 1.
    * - lane throughput under the sustained workload (`Credit loops`_)
      - 0.9 flits per cycle
      - not met: 0.765 (least of the four lanes; 0.757 and 0.759 with seeds 2 and 3), listed in
-       ``signoff/pending``
+       ``signoff/pending``; the trials of ``runs/t2.rst`` reach 0.9 only with an allocator that
+       does not fit one cycle
      - testbench, ``+test=workload +seed=1``, signoff's bench check at commit 7df1518
    * - bypass and buffer latency on the RTL
      - 4 and 6 cycles

@@ -530,6 +530,17 @@ empty until routing is reached.
      - not read
      - not read
      - `p23.rst`
+   * - t2
+     - copies of 562ff71's RTL (trial, outside the repository)
+     - RTL bench only (lane throughput 0.836 at best with the present candidates, 0.904 with an allocator that does not fit one cycle)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `t2.rst`
 
 The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``, ``p19_routed.png``, ``p20_routed.png``, ``p21_routed.png``, ``p22e_routed.png``, ``p23_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``
