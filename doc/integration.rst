@@ -156,24 +156,23 @@ to the link timing above and to the agents' 350 ps budgets.
      - mean clock arrival at the registers, from the ``clk`` pin
      - where the final run reports it
    * - SS (0.63 V, 100 C)
-     - 334.9 ps in release 1.1 (run p23; release 1.0.3: 321.0 ps)
+     - 334.8 ps in release 1.1.1 (run p24; release 1.1: 334.9 ps; release 1.0.3: 321.0 ps)
      - ``clock_mean_ps`` in ``summary_func_ss.rpt``
    * - TT
-     - 259.7 ps (signoff's clocks check on the same layout; no TT view is written)
+     - 259.5 ps (signoff's clocks check on the same layout; no TT view is written)
      - signoff's figure ``clock_arrival_clk_func_TT_ns``
    * - FF
-     - 220.9 ps in release 1.1 (release 1.0.3: 209.5 ps)
+     - 220.8 ps in release 1.1.1 (release 1.1: 220.9 ps; release 1.0.3: 209.5 ps)
      - ``clock_mean_ps`` in ``summary_func_ff.rpt``
 
-In release 1.1 every port register lies within 25.1 ps of the registers' mean at SS; at FF three
-of them, ``u_switch.gen_slice[0].gen_lane_output[1].flit_q[24]``, ``[25]`` and ``[27]``, lie
-31.2 to 31.3 ps after it, over the 30 ps that the chip assumes (the project's clock-arrival check
-of the final layout, and ``signoff/pending``). signoff's port-skew items read 25.1 ps at SS,
-28.9 ps at TT and 31.3 ps at FF (8,321 port registers). The registers' clock arrivals spread by
-47.3 ps at SS and 50.9 ps at FF, against 50 ps; signoff's clock skew figure for the release is
-50.9 ps. Release 1.0.3 had every port register within 23.8 and 20.0 ps and a spread of 45.5 and
-40.0 ps. The chip that takes release 1.1 allows 1.3 ps more at FF on those three output registers
-that drive ``ring_e_cw1_flit``, whose clock comes later than the mean. The chip plans its tree with the views' means.
+In release 1.1.1 every port register lies within 21.8 ps of the registers' mean at SS and within
+23.6 ps at FF, inside the 30 ps that the chip assumes (the project's clock-arrival check of the
+final layout). signoff's port-skew items read 21.8 ps at SS, 20.9 ps at TT and 23.6 ps at FF
+(8,321 port registers). The registers' clock arrivals spread by 43.4 ps at SS and 46.6 ps at FF,
+against 50 ps; signoff's clock skew figure for the release is 46.6 ps. Release 1.1 had three
+output registers that drive ``ring_e_cw1_flit`` up to 31.3 ps after the mean at FF and a spread
+of 50.9 ps there, and release 1.0.3 had every port register within 23.8 and 20.0 ps and a spread
+of 45.5 and 40.0 ps. The chip plans its tree with the views' means.
 
 Straps
 ======
@@ -238,11 +237,11 @@ Static IR drop adds between levels, so the limit is shared out. This level's sha
 supply per rail (21 mV at 0.7 V), from the M9 straps down to the worst cell, with every macro taken
 at 1.5 mW. The chip's grid must bring the supply to the stop's M9 straps within its own total limit
 less that 3%. The plan estimated about 60 mW at TT under the sustained workload. signoff's power
-and ir checks on release 1.1 (run p23) give 184.9 mW on the bench's workload at TT, about
-264 mA per rail at 0.7 V, and a worst static drop of 15.3 mV (2.19%) on VDD and 11.9 mV (1.71%)
+and ir checks on release 1.1.1 (run p24) give 184.9 mW on the bench's workload at TT, about
+264 mA per rail at 0.7 V, and a worst static drop of 15.2 mV (2.17%) on VDD and 11.9 mV (1.71%)
 on VSS with the M9 straps as ideal supplies. signoff takes each macro at its own Liberty power
 under the workload plus the 1.5 mW that the limits add, about 6.6 mW a macro rather than 1.5 mW,
-so the drop is computed with the macros' larger share. Its split on release 1.1:
+so the drop is computed with the macros' larger share. Its split on release 1.1.1:
 
 .. list-table::
    :header-rows: 1
@@ -350,39 +349,38 @@ macro in the trial on the placed database, so they do not rest on the macros' vi
    * - figure
      - state
    * - clock latency at SS and FF
-     - 334.9 ps at SS and 220.9 ps at FF in the views of release 1.1 (``clock_mean_ps``)
+     - 334.8 ps at SS and 220.8 ps at FF in the views of release 1.1.1 (``clock_mean_ps``)
    * - port registers within 30 ps of the mean
-     - not met in release 1.1 at FF: 25.1 ps at worst at SS, 31.3 ps at FF, 3 registers over
-       (own clock-arrival check of the final layout); release 1.0.3 met it (23.8 and 20.0 ps)
+     - met in release 1.1.1: 21.8 ps at worst at SS, 23.6 ps at FF (own clock-arrival check of
+       the final layout); release 1.1 missed it at FF (31.3 ps, 3 registers over)
    * - static IR drop per rail
-     - 15.3 mV (VDD) and 11.9 mV (VSS) by signoff's ir check on release 1.1, with each macro
+     - 15.2 mV (VDD) and 11.9 mV (VSS) by signoff's ir check on release 1.1.1, with each macro
        at its Liberty power plus 1.5 mW
    * - DRC and LVS of the GDS
-     - both pass in signoff's full run on release 1.1: DRC on 64 of the die's 320 windows
-       (0 on the judged rules; 45,296 markers in rules that stock blocks break too, not judged), LVS with the macros as black boxes and the cells' metal traced to their pins
+     - both pass in signoff's full run on release 1.1.1: DRC on 64 of the die's 320 windows
+       (0 on the judged rules; 45,500 markers in rules that stock blocks break too, not judged), LVS with the macros as black boxes and the cells' metal traced to their pins
    * - abutment check on the final LEF
-     - passed on the LEF of release 1.1 (``make signoff``): 1,296 ring pairs, 1,296 agent pins
+     - passed on the LEF of release 1.1.1 (``make signoff``): 1,296 ring pairs, 1,296 agent pins
        in 8 buses
 
 Open items that integration has to know
 =======================================
 
-Release 1.1 (commit 1adc3a4, run p23; ``doc/releases.rst``) is not signed off: signoff's verdict
-is SIGNOFF OPEN on the lane throughput under the sustained workload that the specification
-defines (0.765 flits per cycle on the least lane against 0.9), and the own clock-arrival check
-fails at FF (above). ``signoff/pending`` lists both. The last signed-off release is 1.0.3 (commit
-8ae75d3, run p21), whose starvation hold can starve an injected head and whose views carry no
-``scan_en`` arc. The commits after 1.1 change the global route's clock balance, and are not yet
-released. What the chip still has to allow for:
+Release 1.1.1 (commit 562ff71, run p24; ``doc/releases.rst``) is not signed off: signoff's
+verdict is SIGNOFF OPEN on the lane throughput under the sustained workload that the
+specification defines (0.765 flits per cycle on the least lane against 0.9), which
+``signoff/pending`` lists. Every other check and every own check passed. The last signed-off
+release is 1.0.3 (commit 8ae75d3, run p21), whose starvation hold can starve an injected head and
+whose views carry no ``scan_en`` arc. What the chip still has to allow for:
 
-- Timing margin: setup at SS is met by 4.1 ps and hold at FF by 5.2 ps inside the block, after
+- Timing margin: setup at SS is met by 6.6 ps and hold at FF by 5.6 ps inside the block, after
   the 25 ps setup and 8 ps hold uncertainties. The clock must not be planned above 1.0 GHz at
   SS on these views, and the chip's OCV on the block adds to its own.
 - The macros: every path through a ``fakeregfile_64x64`` rests on its typical-only view with a
   10% derate, their power and IR share on their Liberty power plus 1.5 mW each, and they ship no
   layout.
 - The bench on the final netlist runs without cell or wire delays (bypass 4 cycles, buffer 5 in
-  release 1.1), so it shows the netlist's cycle behaviour; the timing stands in the slack
+  release 1.1.1), so it shows the netlist's cycle behaviour; the timing stands in the slack
   figures.
 - Earlier runs' open rows (setup, hold, clock-pin slew and data-pin slew in runs p11 to p14) are
   closed in release 1.0; their records are in ``runs/``.

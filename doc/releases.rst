@@ -85,3 +85,17 @@ release.
        mode against its 350 ps budget, and the shift views at SS and FF carry its arc. The
        specification defines the sustained workload. The ECO tries faster flavours on slow
        drivers before it resizes any. Setup +4.1 ps at SS, hold +5.2 ps at FF, 79,788 cells.
+   * - 1.1.1
+     - 562ff71
+     - p24, ``runs/p24.rst``
+     - SIGNOFF OPEN, not signed off: 28 checks passed, lock among them; goals open on the lane
+       throughput under the sustained workload (0.765 against 0.9, in ``signoff/pending``, with
+       the trials of ``runs/t2.rst``); frozen, antenna, rebuilt and levels not applicable.
+       ``make signoff THREADS=12`` from an empty build folder at the commit, with the locked
+       limits beside the clone. Own checks passed (scan shift of 16 chains, four-state reset,
+       SLVT 11.4%, floorplan 11 rules, abutment, clock arrival).
+     - The global route's clock balance reads late leaves against a target at SS and one at FF
+       and gives delay buffers back after its delay passes too: register skew 43.4 and 46.6 ps,
+       port registers within 21.8 and 23.6 ps of the mean at SS and FF (1.1: 47.3 and 50.9 ps,
+       25.1 and 31.3 ps). Setup +6.6 ps at SS, hold +5.6 ps at FF, 515 Vt swaps, 79,786 cells.
+       RTL, constraints and targets as in 1.1.

@@ -862,12 +862,12 @@ the hold buffers and the routed wires are in, so about 100 mA flows in each rail
 show at most about 0.2 ohm from the M9 pins to the worst cell. Each macro column draws 7.5 mW
 (10.7 mA) through its M5 straps. `Power grid`_ works the budget out level by level.
 
-signoff's power check on routed layouts gives more than this plan. On release 1.1 (run p23) it
+signoff's power check on routed layouts gives more than this plan. On release 1.1.1 (run p24) it
 reads 184.9 mW under the workload of `Credit loops`_ at TT (release 1.0.3, run p21, under the
 bench's earlier workload: 190.3 mW), of which the standard cells take 53.6 mW (clock network 18.3,
 registers 11.4, logic 23.9) against the 40 mW planned, and the macros 131.3 mW. signoff adds the
 limits' 1.5 mW a macro to each macro's own Liberty power under the workload, so each macro counts
-about 6.6 mW rather than 1.5 mW, and the IR drop of 2.19% (VDD) and 1.71% (VSS) on release 1.1
+about 6.6 mW rather than 1.5 mW, and the IR drop of 2.17% (VDD) and 1.71% (VSS) on release 1.1.1
 is computed with that larger share.
 
 Threshold voltage mix
@@ -1002,18 +1002,29 @@ are estimates. The testbench figures are from the RTL at INJ_DEPTH 1.
      - run p23, signoff
    * - port register arrival from the mean, release 1.1
      - 30 ps at SS and FF
-     - not met at FF: 25.1 ps at SS; 31.3 ps at FF, 3 registers beyond it (listed in
-       ``signoff/pending``)
+     - not met at FF: 25.1 ps at SS; 31.3 ps at FF, 3 registers beyond it
      - run p23, ``make check-clock``
    * - register skew, release 1.1
      - 50 ps at SS and FF
-     - not met at FF: 47.3 ps at SS and 50.9 ps at FF (listed in ``signoff/pending``)
+     - not met at FF: 47.3 ps at SS and 50.9 ps at FF
      - run p23, ``make check-clock``
-   * - register skew and port register arrival after global route, balance of commit d8be070
-     - 50 and 30 ps at SS and FF
-     - 36.3 and 38.8 ps of skew, port registers within 19.7 and 17.5 ps, at SS and FF; after
-       detailed route 43.4 and 46.6 ps, port registers within 21.8 and 23.6 ps
-     - trial t1 on run p22's tree database
+   * - setup and hold, release 1.1.1, func at SS, TT and FF
+     - met
+     - setup +6.6, +151.3 and +218.7 ps; hold +13.0, +9.4 and +5.6 ps
+     - run p24, signoff
+   * - setup and hold, release 1.1.1, shift at SS, TT and FF
+     - met
+     - setup +3,925.4, +4,072.5 and +4,149.5 ps, the worst path at each corner from ``scan_en``
+       into a clock gate's test enable; hold as in func mode
+     - run p24, signoff
+   * - port register arrival from the mean, release 1.1.1
+     - 30 ps at SS and FF
+     - 21.8 ps at SS and 23.6 ps at FF
+     - run p24, ``make check-clock``
+   * - register skew, release 1.1.1
+     - 50 ps at SS and FF
+     - 43.4 ps at SS and 46.6 ps at FF
+     - run p24, ``make check-clock``
 
 The placed slack per stage in each run, in ps:
 
