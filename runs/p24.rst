@@ -147,5 +147,7 @@ What stays open
   ``runs/t2.rst``.
 - Setup at SS is met by 6.6 ps and hold at FF by 5.6 ps.
 - Run p23's global route did not repeat run p22's at the same inputs and thread count
-  (``runs/p23.rst``); this run's global route gave the same figures as trial t1's at 3 threads,
-  but no record-by-record comparison was made, and the cause of p23's difference was not traced.
+  (``runs/p23.rst``), and the cause was not traced. This run's global route did repeat: ``make
+  repeat STAGE=groute THREADS=12`` on its tree database, alone on the machine after the release
+  run, printed ``REPEAT IDENTICAL: 14 step records and the summary``. Runs p22 and p23 each had a
+  trial beside them, this one had none.
