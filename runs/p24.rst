@@ -149,5 +149,5 @@ What stays open
 - Run p23's global route did not repeat run p22's at the same inputs and thread count
   (``runs/p23.rst``), and the cause was not traced. This run's global route did repeat: ``make
   repeat STAGE=groute THREADS=12`` on its tree database, alone on the machine after the release
-  run, printed ``REPEAT IDENTICAL: 14 step records and the summary``. Runs p22 and p23 each had a
-  trial beside them, this one had none.
+  run, printed ``REPEAT IDENTICAL: 14 step records and the summary``. Run p23 had a trial's global
+  route beside it, and this one had none.
