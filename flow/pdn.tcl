@@ -82,6 +82,83 @@ add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6
 
 pdngen
 
+# Stacks that overhang a strap
+# Where an M5 strap ends a few nanometres inside an M8 strap, pdngen puts a one-cut stack into the
+# overlap, and the fixed VIA56 of that stack reaches past the strap's end, so M5 bends (ASAP7
+# design rule manual, M4-M5 design rules, M5.AUX.3). A via whose metal meets a strap or pad of its
+# net on some layer without lying inside it is removed, with the rest of its stack and its pads.
+proc ::fp::remove_overhanging_stacks {block net_name} {
+  set net [$block findNet $net_name]
+  set wires {}
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        lappend vias $sbox
+      } else {
+        dict lappend wires [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+
+  set places {}
+  foreach sbox $vias {
+    lassign [$sbox getViaXY] x y
+    set via [$sbox getTechVia]
+    if {$via eq "NULL"} {
+      set via [$sbox getBlockVia]
+    }
+    foreach box [$via getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $wires $layer]} {
+        continue
+      }
+      set lx [expr {$x + [$box xMin]}]
+      set ly [expr {$y + [$box yMin]}]
+      set ux [expr {$x + [$box xMax]}]
+      set uy [expr {$y + [$box yMax]}]
+      set touched 0
+      set enclosed 0
+      foreach wire [dict get $wires $layer] {
+        lassign $wire wire_lx wire_ly wire_ux wire_uy
+        if {$lx < $wire_ux && $ux > $wire_lx && $ly < $wire_uy && $uy > $wire_ly} {
+          set touched 1
+          if {$lx >= $wire_lx && $ux <= $wire_ux && $ly >= $wire_ly && $uy <= $wire_uy} {
+            set enclosed 1
+            break
+          }
+        }
+      }
+      if {$touched && !$enclosed} {
+        dict set places "$x $y" "[$via getName] on $layer"
+      }
+    }
+  }
+
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set place [$sbox getViaXY]
+      } elseif {[$sbox getWireShapeType] eq "DRCFILL"} {
+        set place [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+      } else {
+        continue
+      }
+      if {[dict exists $places [join $place " "]]} {
+        odb::dbSBox_destroy $sbox
+      }
+    }
+  }
+  dict for {place what} $places {
+    lassign $place x y
+    puts [format "pdn: removed the %s stack at (%.3f, %.3f) um, whose %s overhangs its strap" $net_name \
+      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] $what]
+  }
+}
+foreach net_name {VDD VSS} {
+  fp::remove_overhanging_stacks $block $net_name
+}
+
 # Every supply pin must sit on its net.
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
