@@ -83,6 +83,9 @@ include flow/backend.mk
 # Own checks: scan shift, four-state reset, SLVT share
 include checks/checks.mk
 
+# Line-end and bend deck, signoff's own DRC rules, on its prepared cases
+include checks/short_edges.mk
+
 # Models, kept outside CI; model/model.mk defines the target model
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
@@ -111,7 +114,8 @@ ci:
 	$(MAKE) --no-print-directory check-abutment-cases
 	$(MAKE) --no-print-directory check-repeat-cases
 	$(MAKE) --no-print-directory check-clock-cases FIGURES_DB=$(GLOBAL_DB)
-	@echo "ci: 10 passed, 0 failed"
+	$(MAKE) --no-print-directory check-short-edges-cases
+	@echo "ci: 11 passed, 0 failed"
 
 # Lock, design and bench, coverage, and mutants, side by side with three threads each. A failed
 # run fails the target once all three have ended. An OPEN verdict exits 0 while its misses stand

@@ -26,6 +26,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The flow's deck runs in sampled windows and misses line ends on adjacent tracks and at short
+# edges. This deck measures those rules, and the bends of M4 to M7, over the whole die.
+[decks]
+own = ["checks/short_edges.drc"]
+
 # Lane buffer SRAM of the platform, with the project's model of the LEF's ports
 [[macro]]
 name = "fakeregfile_64x64"
