@@ -156,16 +156,16 @@ to the link timing above and to the agents' 350 ps budgets.
      - mean clock arrival at the registers, from the ``clk`` pin
      - where the final run reports it
    * - SS (0.63 V, 100 C)
-     - 334.8 ps in release 1.1.1 (run p24; release 1.1: 334.9 ps; release 1.0.3: 321.0 ps)
+     - 334.8 ps in releases 1.1.1 and 1.1.2 (runs p24 and p25; release 1.1: 334.9 ps; release 1.0.3: 321.0 ps)
      - ``clock_mean_ps`` in ``summary_func_ss.rpt``
    * - TT
      - 259.5 ps (signoff's clocks check on the same layout; no TT view is written)
      - signoff's figure ``clock_arrival_clk_func_TT_ns``
    * - FF
-     - 220.8 ps in release 1.1.1 (release 1.1: 220.9 ps; release 1.0.3: 209.5 ps)
+     - 220.8 ps in releases 1.1.1 and 1.1.2 (release 1.1: 220.9 ps; release 1.0.3: 209.5 ps)
      - ``clock_mean_ps`` in ``summary_func_ff.rpt``
 
-In release 1.1.1 every port register lies within 21.8 ps of the registers' mean at SS and within
+In releases 1.1.1 and 1.1.2 every port register lies within 21.8 ps of the registers' mean at SS and within
 23.6 ps at FF, inside the 30 ps that the chip assumes (the project's clock-arrival check of the
 final layout). signoff's port-skew items read 21.8 ps at SS, 20.9 ps at TT and 23.6 ps at FF
 (8,321 port registers). The registers' clock arrivals spread by 43.4 ps at SS and 46.6 ps at FF,
@@ -237,11 +237,11 @@ Static IR drop adds between levels, so the limit is shared out. This level's sha
 supply per rail (21 mV at 0.7 V), from the M9 straps down to the worst cell, with every macro taken
 at 1.5 mW. The chip's grid must bring the supply to the stop's M9 straps within its own total limit
 less that 3%. The plan estimated about 60 mW at TT under the sustained workload. signoff's power
-and ir checks on release 1.1.1 (run p24) give 184.9 mW on the bench's workload at TT, about
+and ir checks on releases 1.1.1 and 1.1.2 (runs p24 and p25) give 184.9 mW on the bench's workload at TT, about
 264 mA per rail at 0.7 V, and a worst static drop of 15.2 mV (2.17%) on VDD and 11.9 mV (1.71%)
 on VSS with the M9 straps as ideal supplies. signoff takes each macro at its own Liberty power
 under the workload plus the 1.5 mW that the limits add, about 6.6 mW a macro rather than 1.5 mW,
-so the drop is computed with the macros' larger share. Its split on release 1.1.1:
+so the drop is computed with the macros' larger share. Its split on release 1.1.2:
 
 .. list-table::
    :header-rows: 1
@@ -349,38 +349,48 @@ macro in the trial on the placed database, so they do not rest on the macros' vi
    * - figure
      - state
    * - clock latency at SS and FF
-     - 334.8 ps at SS and 220.8 ps at FF in the views of release 1.1.1 (``clock_mean_ps``)
+     - 334.8 ps at SS and 220.8 ps at FF in the views of release 1.1.2 (``clock_mean_ps``)
    * - port registers within 30 ps of the mean
-     - met in release 1.1.1: 21.8 ps at worst at SS, 23.6 ps at FF (own clock-arrival check of
+     - met in release 1.1.2: 21.8 ps at worst at SS, 23.6 ps at FF (own clock-arrival check of
        the final layout); release 1.1 missed it at FF (31.3 ps, 3 registers over)
    * - static IR drop per rail
-     - 15.2 mV (VDD) and 11.9 mV (VSS) by signoff's ir check on release 1.1.1, with each macro
+     - 15.2 mV (VDD) and 11.9 mV (VSS) by signoff's ir check on release 1.1.2, with each macro
        at its Liberty power plus 1.5 mW
    * - DRC and LVS of the GDS
-     - both pass in signoff's full run on release 1.1.1: DRC on 64 of the die's 320 windows
-       (0 on the judged rules; 45,500 markers in rules that stock blocks break too, not judged), LVS with the macros as black boxes and the cells' metal traced to their pins
+     - LVS passes in signoff's full run on release 1.1.2, with the macros as black boxes and the
+       cells' metal traced to their pins. DRC: the flow's deck finds nothing on its judged rules
+       in 64 of the die's 320 windows (45,500 markers in rules that stock blocks break too, not
+       judged). The own deck ``checks/short_edges.drc``, over the whole die, finds no bend on M4
+       to M7 but 5,145, 787 and 229 pairs of line ends on adjacent tracks of M4, M5 and M6 closer
+       than the manual's 40 nm, and M1 and M3 tip gaps of a class that a stock block shows too;
+       all are listed in ``signoff/pending``
    * - abutment check on the final LEF
-     - passed on the LEF of release 1.1.1 (``make signoff``): 1,296 ring pairs, 1,296 agent pins
+     - passed on the LEF of release 1.1.2 (``make signoff``): 1,296 ring pairs, 1,296 agent pins
        in 8 buses
 
 Open items that integration has to know
 =======================================
 
-Release 1.1.1 (commit 562ff71, run p24; ``doc/releases.rst``) is not signed off: signoff's
+Release 1.1.2 (commit 90811b0, run p25; ``doc/releases.rst``) is not signed off: signoff's
 verdict is SIGNOFF OPEN on the lane throughput under the sustained workload that the
-specification defines (0.765 flits per cycle on the least lane against 0.9), which
-``signoff/pending`` lists. Every other check and every own check passed. The last signed-off
+specification defines (0.765 flits per cycle on the least lane against 0.9) and on seven line-end
+rules of the own DRC deck, which ``signoff/pending`` lists. Every other check and every own check
+passed. The last signed-off
 release is 1.0.3 (commit 8ae75d3, run p21), whose starvation hold can starve an injected head and
 whose views carry no ``scan_en`` arc. What the chip still has to allow for:
 
 - Timing margin: setup at SS is met by 6.6 ps and hold at FF by 5.6 ps inside the block, after
   the 25 ps setup and 8 ps hold uncertainties. The clock must not be planned above 1.0 GHz at
   SS on these views, and the chip's OCV on the block adds to its own.
+- Design rules: the stop's GDS has line ends on adjacent M4, M5 and M6 tracks closer than the
+  design rule manual's 40 nm (6,161 pairs) and M1 and M3 tip gaps of a class that the platform's
+  stock gcd block shows too (``runs/p25.rst``). A chip DRC with the manual's full rules will
+  report them. The flow deck's other rules were judged in 64 of the die's 320 windows only.
 - The macros: every path through a ``fakeregfile_64x64`` rests on its typical-only view with a
   10% derate, their power and IR share on their Liberty power plus 1.5 mW each, and they ship no
   layout.
 - The bench on the final netlist runs without cell or wire delays (bypass 4 cycles, buffer 5 in
-  release 1.1.1), so it shows the netlist's cycle behaviour; the timing stands in the slack
+  release 1.1.2), so it shows the netlist's cycle behaviour; the timing stands in the slack
   figures.
 - Earlier runs' open rows (setup, hold, clock-pin slew and data-pin slew in runs p11 to p14) are
   closed in release 1.0; their records are in ``runs/``.

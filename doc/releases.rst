@@ -99,3 +99,20 @@ release.
        port registers within 21.8 and 23.6 ps of the mean at SS and FF (1.1: 47.3 and 50.9 ps,
        25.1 and 31.3 ps). Setup +6.6 ps at SS, hold +5.6 ps at FF, 515 Vt swaps, 79,786 cells.
        RTL, constraints and targets as in 1.1.
+   * - 1.1.2
+     - 90811b0
+     - p25, ``runs/p25.rst``
+     - SIGNOFF OPEN, not signed off: 27 checks passed, lock among them; drc open on seven rules
+       of the own line-end deck and goals open on the lane throughput (0.765 against 0.9), all in
+       ``signoff/pending``; frozen, antenna, rebuilt and levels not applicable. ``make signoff
+       THREADS=12`` from an empty build folder, with the locked limits beside the clone. The
+       build started at b5941e6, and the pending rows of the line-end rules were committed as
+       90811b0 during the ECO, ahead of signoff's step; no stage input differs between the two.
+       Own checks passed (scan shift of 16 chains, four-state reset, SLVT 11.4%, floorplan 11
+       rules, abutment, clock arrival).
+     - The power grid drops two supply stacks whose ``VIA56`` overhung an M5 strap's end and bent
+       M5 (M5.AUX.3). signoff's drc runs the own deck ``checks/short_edges.drc`` over the whole
+       die: the design rule manual's line-end rules that the flow's deck misses and the bends of
+       M4 to M7. No bend is left; the routed layout misses M4, M5 and M6 S.4 (5,145, 787 and 229
+       places) and M1 S.2, S.4 and S.5 and M3 S.2, a class that the stock gcd block shows too.
+       Timing, cells and power as in 1.1.1. RTL, constraints and targets as in 1.1.1.

@@ -862,12 +862,12 @@ the hold buffers and the routed wires are in, so about 100 mA flows in each rail
 show at most about 0.2 ohm from the M9 pins to the worst cell. Each macro column draws 7.5 mW
 (10.7 mA) through its M5 straps. `Power grid`_ works the budget out level by level.
 
-signoff's power check on routed layouts gives more than this plan. On release 1.1.1 (run p24) it
+signoff's power check on routed layouts gives more than this plan. On releases 1.1.1 and 1.1.2 (runs p24 and p25) it
 reads 184.9 mW under the workload of `Credit loops`_ at TT (release 1.0.3, run p21, under the
 bench's earlier workload: 190.3 mW), of which the standard cells take 53.6 mW (clock network 18.3,
 registers 11.4, logic 23.9) against the 40 mW planned, and the macros 131.3 mW. signoff adds the
 limits' 1.5 mW a macro to each macro's own Liberty power under the workload, so each macro counts
-about 6.6 mW rather than 1.5 mW, and the IR drop of 2.17% (VDD) and 1.71% (VSS) on release 1.1.1
+about 6.6 mW rather than 1.5 mW, and the IR drop of 2.17% (VDD) and 1.71% (VSS) on release 1.1.2
 is computed with that larger share.
 
 Threshold voltage mix
@@ -970,7 +970,7 @@ are estimates. The testbench figures are from the RTL at INJ_DEPTH 1.
    * - DRC, LVS
      - no class beyond a stock block's
      - not run (no GDS of the final stage yet)
-     -
+     - run p9b
    * - static IR drop per rail
      - 3%
      - not run by signoff (no routed database); PSM on the global-route database of p9b with default
@@ -1025,6 +1025,26 @@ are estimates. The testbench figures are from the RTL at INJ_DEPTH 1.
      - 50 ps at SS and FF
      - 43.4 ps at SS and 46.6 ps at FF
      - run p24, ``make check-clock``
+   * - setup and hold, release 1.1.2, func and shift at SS, TT and FF
+     - met
+     - as in release 1.1.1: setup +6.6, +151.3 and +218.7 ps in func mode and +3,925.4, +4,072.5
+       and +4,149.5 ps in shift mode; hold +13.0, +9.4 and +5.6 ps
+     - run p25, signoff
+   * - register skew and port register arrival, release 1.1.2
+     - 50 ps, and 30 ps from the mean, at SS and FF
+     - 43.4 and 46.6 ps; 21.8 and 23.6 ps
+     - run p25, ``make check-clock``
+   * - DRC, release 1.1.2
+     - no class beyond a stock block's
+     - flow deck: 0 on its judged rules in 64 of 320 windows. Own deck over the whole die: no
+       bend on M4 to M7; M4, M5 and M6 S.4 at 5,145, 787 and 229 places (line ends on adjacent
+       tracks 2 to 39 nm apart); M1.S.2 10,427, M1.S.4 11,436, M1.S.5 4,990 and M3.S.2 1,935
+       places, a class that the stock gcd block shows too; listed in ``signoff/pending``
+     - run p25, signoff
+   * - LVS, release 1.1.2
+     - passes
+     - passes, the macros as black boxes and the cells' metal traced to their pins
+     - run p25, signoff
 
 The placed slack per stage in each run, in ps:
 

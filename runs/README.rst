@@ -552,7 +552,29 @@ empty until routing is reached.
      - 79,786
      - 12,804.3
      - `p24.rst`
+   * - d25
+     - b5941e6's stage inputs (diagnostic, a clone with the grid fix not yet committed)
+     - stopped in detailed route (global route as p25's, other route segments)
+     - +30.9 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - not run
+     - not read
+     - not read
+     - `p25.rst`
+   * - p25
+     - 90811b0 from empty, stages at b5941e6 (release 1.1.2)
+     - signoff (SIGNOFF OPEN: seven own line-end rules, lane throughput; own checks pass)
+     - +6.6
+     - 0
+     - +5.6
+     - 0
+     - 0 (router); own line-end deck 34,949 places in seven rules, no bend
+     - 79,786
+     - 12,804.3
+     - `p25.rst`
 
-The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``, ``p19_routed.png``, ``p20_routed.png``, ``p21_routed.png``, ``p22e_routed.png``, ``p23_routed.png``, ``p24_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
+The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``, ``p19_routed.png``, ``p20_routed.png``, ``p21_routed.png``, ``p22e_routed.png``, ``p23_routed.png``, ``p24_routed.png``, ``p25_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``
 draws the routed wires from a GDS.
