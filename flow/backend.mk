@@ -126,7 +126,7 @@ GROUTE_INPUTS  = $(CTS_DB) $(BACKEND_COMMON) flow/groute.tcl flow/route_layers.t
                  flow/steps.tcl scripts/clock_report.tcl \
                  scripts/route_demand.tcl
 ROUTE_INPUTS   = $(GROUTE_DB) $(BACKEND_COMMON) flow/droute.tcl flow/route_layers.tcl flow/steps.tcl \
-                 flow/eol_keepout.tcl scripts/clock_report.tcl
+                 flow/eol_keepout.tcl flow/tip_spacing.tcl scripts/clock_report.tcl
 ECO_INPUTS     = $(ROUTE_DB) $(BUILD)/route/$(DESIGN).spef $(BACKEND_COMMON) flow/eco.tcl flow/route_layers.tcl \
                  flow/extract.tcl flow/steps.tcl scripts/clock_report.tcl
 FINAL_INPUTS   = $(ECO_DB) $(BACKEND_COMMON) flow/final.tcl

@@ -11,7 +11,9 @@ set summary [open $reports/summary.rpt w]
 
 source flow/route_layers.tcl
 source flow/eol_keepout.tcl
+source flow/tip_spacing.tcl
 eol_keepout::restore {M4 M5 M6 M7}
+tip_spacing::add {M1 M3}
 
 # Detailed route
 set route_args [list -output_drc $reports/route_drc.rpt -output_maze $stage_dir/maze.log \
