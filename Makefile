@@ -86,6 +86,9 @@ include checks/checks.mk
 # Line-end and bend deck, signoff's own DRC rules, on its prepared cases
 include checks/short_edges.mk
 
+# Detailed route's rule changes on their prepared cases
+include checks/route_rules.mk
+
 # Models, kept outside CI; model/model.mk defines the target model
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
@@ -115,7 +118,8 @@ ci:
 	$(MAKE) --no-print-directory check-repeat-cases
 	$(MAKE) --no-print-directory check-clock-cases FIGURES_DB=$(GLOBAL_DB)
 	$(MAKE) --no-print-directory check-short-edges-cases
-	@echo "ci: 11 passed, 0 failed"
+	$(MAKE) --no-print-directory check-route-rules-cases
+	@echo "ci: 12 passed, 0 failed"
 
 # Lock, design and bench, coverage, and mutants, side by side with three threads each. A failed
 # run fails the target once all three have ended. An OPEN verdict exits 0 while its misses stand
