@@ -385,7 +385,8 @@ whose views carry no ``scan_en`` arc. What the chip still has to allow for:
 - Design rules: the stop's GDS has line ends on adjacent M4, M5 and M6 tracks closer than the
   design rule manual's 40 nm (6,161 pairs) and M1 and M3 tip gaps of a class that the platform's
   stock gcd block shows too (``runs/p25.rst``). A chip DRC with the manual's full rules will
-  report them. The flow deck's other rules were judged in 64 of the die's 320 windows only.
+  report them. Their causes lie in the router's technology rules; a flow with those rules added
+  has not yet routed the block to the end (``runs/p26.rst``), and the release does not carry it. The flow deck's other rules were judged in 64 of the die's 320 windows only.
 - The macros: every path through a ``fakeregfile_64x64`` rests on its typical-only view with a
   10% derate, their power and IR share on their Liberty power plus 1.5 mW each, and they ship no
   layout.

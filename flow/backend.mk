@@ -60,6 +60,12 @@ export SKIP_REPAIR_TIMING   ?= 0
 # Global and detailed routing
 export ROUTING_ADJUSTMENT   := 0.25
 export DETAILED_ROUTE_ITERATIONS ?= 64
+# ROUTE_LINE_END_RULES=1 gives the detailed route the line-end rules that the technology LEF
+# misses or loses (flow/eol_keepout.tcl on M4 to M7, flow/tip_spacing.tcl on M1 and M3). It is off
+# until the route converges with them: in run p26, whose global route equals run p25's, the
+# detailed route still had 1,056 violations after eleven iterations, 604 of them the M4 and M5
+# keep-out (run p25 without the rules: 0 after twelve); see runs/p26.rst.
+export ROUTE_LINE_END_RULES ?= 0
 # ECO: Vt swaps on the routed database. A swap for setup must leave the cell's hold slack at the
 # hold margin, one for hold its setup slack at the setup margin. The stage ends with each margin
 # against what it reached (ECO MET or ECO SHORT in its summary and on make's output).

@@ -10,10 +10,14 @@ file mkdir $reports
 set summary [open $reports/summary.rpt w]
 
 source flow/route_layers.tcl
-source flow/eol_keepout.tcl
-source flow/tip_spacing.tcl
-eol_keepout::restore {M4 M5 M6 M7}
-tip_spacing::add {M1 M3}
+# The line-end rules that the technology LEF misses or loses, when ROUTE_LINE_END_RULES is 1
+if {$::env(ROUTE_LINE_END_RULES)} {
+  source flow/eol_keepout.tcl
+  source flow/tip_spacing.tcl
+  eol_keepout::restore {M4 M5 M6 M7}
+  tip_spacing::add {M1 M3}
+}
+puts $summary "line_end_rules $::env(ROUTE_LINE_END_RULES)"
 
 # Detailed route
 set route_args [list -output_drc $reports/route_drc.rpt -output_maze $stage_dir/maze.log \

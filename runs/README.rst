@@ -574,6 +574,28 @@ empty until routing is reached.
      - 79,786
      - 12,804.3
      - `p25.rst`
+   * - p26
+     - e60b323 from empty (line-end rules in the detailed route)
+     - stopped in detailed route after eleven iterations (global route as p25's)
+     - +30.9 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - 1,056 (router, iteration 10; 604 of them the M4 and M5 keep-out)
+     - not read
+     - not read
+     - `p26.rst`
+   * - d26
+     - e60b323's route stage on p25's global route (diagnostic, 8 threads)
+     - stopped in detailed route, iteration 3 (counts as p26's)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 24,594 (router, iteration 2)
+     - not read
+     - not read
+     - `p26.rst`
 
 The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``, ``p19_routed.png``, ``p20_routed.png``, ``p21_routed.png``, ``p22e_routed.png``, ``p23_routed.png``, ``p24_routed.png``, ``p25_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``
