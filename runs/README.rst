@@ -596,6 +596,17 @@ empty until routing is reached.
      - not read
      - not read
      - `p26.rst`
+   * - t3
+     - 6b79939's route stage without the keep-out, on p25's global route (trial)
+     - detailed route, in iteration 3 at the session's end
+     - not read
+     - not read
+     - not read
+     - 0
+     - 11,235 (router, iteration 2)
+     - not read
+     - not read
+     - `t3.rst`
 
 The pictures (``p6_placed.png``, ``p9b_placed.png``, ``p9b_routed.png``, ``p11_routed.png``, ``p12_routed.png``, ``p13_routed.png``, ``p14_routed.png``, ``p16e_routed.png``, ``p18_routed.png``, ``p19_routed.png``, ``p20_routed.png``, ``p21_routed.png``, ``p22e_routed.png``, ``p23_routed.png``, ``p24_routed.png``, ``p25_routed.png``) are generated: ``scripts/layout_boxes.tcl`` writes the placed
 boxes and ``scripts/layout_picture.py`` draws them with KLayout, and ``scripts/routed_picture.py``

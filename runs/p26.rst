@@ -118,3 +118,4 @@ What stays open
 - The keep-out needs another approach: the manual's 40 nm in place of the LEF's 48, a keep-out on
   M4 and M5 whose ends the router can reach by extending a wire, or a pass after routing that
   moves or extends ends into line or 40 nm apart. None has been tried.
+- The M1 and M3 rule on its own is run t3 (``runs/t3.rst``).
