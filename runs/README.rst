@@ -598,12 +598,12 @@ empty until routing is reached.
      - `p26.rst`
    * - t3
      - 6b79939's route stage without the keep-out, on p25's global route (trial)
-     - detailed route, in iteration 3 at the session's end
+     - detailed route, in iteration 4 at the session's end
      - not read
      - not read
      - not read
      - 0
-     - 11,235 (router, iteration 2)
+     - 1,061 (router, iteration 3)
      - not read
      - not read
      - `t3.rst`

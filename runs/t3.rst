@@ -16,10 +16,11 @@ Violations after each iteration, with the iteration's time::
   0              46,311   18.1 min     64,168   16.7 min    40,015   12.9 min
   1              13,802   17.4 min     26,599   19.7 min    11,246   14.3 min
   2              11,235   13.5 min     24,594   16.6 min     9,226   11.6 min
+  3               1,061    9.0 min      4,868   14.6 min       925    7.1 min
 
-Up to iteration 2 the trial falls as run p25 did (by 70% and then 19%, against 72% and 18%), with
-about a fifth more violations, while run p26 fell by 59% and 8%. The trial was still running when
-this record was written, in iteration 3, and ended with the session; its later iterations, its
+Up to iteration 3 the trial falls as run p25 did (by 70%, 19% and 91%, against 72%, 18% and 90%),
+while run p26 fell by 59%, 8% and 80%. The trial was still running when this record was written,
+halfway through iteration 4 at 894 violations, and ended with the session; its later iterations, its
 final count and its layout were not seen, and the own deck did not read it. Whether the M1 and M3
 rule converges on its own is therefore still open; if it does, it can be given its own switch and
 the keep-out another approach.
