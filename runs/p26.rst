@@ -102,7 +102,9 @@ The keep-out is the part that does not converge: the router's path search has no
 and only the markers of each iteration steer the next one. The M2 and M3 keep-outs, which the LEF
 sets at 12.5 nm and which run p25 met, broke where wires moved. The M1 rule left no violation.
 The run was stopped at 19:48, 1 h 50 min into the detailed route, since it would not have ended
-within the session; nothing after the global route was written.
+within the session; nothing after the global route was written, so there is no routed layout
+and no picture of this run. Its global-route database stays in the build folder; it equals run
+p25's, so ``make route ROUTE_LINE_END_RULES=1`` restarts from there.
 
 A build of 32e81a5 (the keep-out alone) had been started at 15:17 and was stopped in its global
 route at 16:00 to add the M1 and M3 rule; it wrote nothing beyond the tree.

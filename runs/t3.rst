@@ -21,6 +21,6 @@ Violations after each iteration, with the iteration's time::
 Up to iteration 3 the trial falls as run p25 did (by 70%, 19% and 91%, against 72%, 18% and 90%),
 while run p26 fell by 59%, 8% and 80%. The trial was still running when this record was written,
 halfway through iteration 4 at 894 violations, and ended with the session; its later iterations, its
-final count and its layout were not seen, and the own deck did not read it. Whether the M1 and M3
+final count and its layout were not seen, the own deck did not read it, and there is no picture. Whether the M1 and M3
 rule converges on its own is therefore still open; if it does, it can be given its own switch and
 the keep-out another approach.
